@@ -2,6 +2,14 @@
 Ports and registers
 =======================
 
+The decoder is seen through four interfaces. Soft values arrive from the
+demapper on a valid/ready stream, hard decisions leave for the framer on a
+valid-only stream, configuration and status travel the register ring, and
+memory BIST is run through the TAP. Each has its own clock and reset, and the
+three clocks are mutually asynchronous. This document gives what a testbench
+can see and drive at the ports. How the pipeline computes its outputs is in
+the specification.
+
 Top level: ofec_decoder
 =======================
 
@@ -36,10 +44,316 @@ scan_in            in     16       scan chain inputs
 scan_out           out    16       scan chain outputs
 =================  =====  =======  ==========================================
 
+``scan_en`` and ``test_mode`` must be 0 in functional operation and during
+memory BIST.
+
+Port timing
+-----------
+
+Budgets are counted from the mean clock arrival at the port registers. Every
+input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+===================================  ==========  =============================
+ports                                clock       budget outside the block
+===================================  ==========  =============================
+dm_valid, dm_sob, dm_llr             core_clk    450 ps input delay
+dm_ready                             core_clk    400 ps output delay
+fr_*                                 core_clk    400 ps output delay
+ring_in_*, ring_out_*                ring_clk    4 ns each way
+tms, tdi                             tck         20 ns input delay
+tdo                                  tck         20 ns, counted from the
+                                                 falling edge of tck
+scan_en, test_mode, scan_in,         core_clk    40% of the period each way
+scan_out
+===================================  ==========  =============================
+
+The three resets are asynchronous inputs and are synchronized inside the
+top.
+
+Demapper input
+==============
+
+A word is transferred at a rising edge of ``core_clk`` when ``dm_valid`` and
+``dm_ready`` were both high in the cycle before it. ``dm_ready`` comes from a
+register and never depends on ``dm_valid`` in the same cycle. The top places
+no rule on ``dm_valid``: a word offered while ``dm_ready`` is low is not
+taken, and the demapper may keep it or withdraw it. ``dm_sob`` and ``dm_llr``
+are only looked at in a transfer.
+
+``dm_ready`` is low only in these cases:
+
+* in a core reset and for two cycles after it (see `Resets`_)
+* while the top pads a short block (see `Framing`_)
+* from the start of a memory BIST pass to two cycles after its end
+
+In the example the demapper pauses for one cycle, which costs one cycle of
+throughput and nothing else. Each column is one ``core_clk`` cycle.
+
+==========  ====  ====  ====  ====  ====  ====
+cycle       0     1     2     3     4     5
+==========  ====  ====  ====  ====  ====  ====
+dm_valid    1     1     0     1     1     1
+dm_ready    1     1     1     1     1     1
+dm_sob      1     0     x     0     0     0
+dm_llr      W0    W1    x     W2    W3    W4
+==========  ====  ====  ====  ====  ====  ====
+
+Every word that the top passes to engine 0, including padding, is one step
+of the whole pipeline. Nothing else moves data, so the pipeline holds its
+contents while the demapper sends nothing.
+
+Framing
+-------
+
+The top counts the words of a block from 0 to 1023 and always passes whole
+1,024-word blocks to the engines. A block start is expected on word 0.
+
+=============================  ==============================================
+transfer                       action
+=============================  ==============================================
+while hunting, after a core    dropped, unless ``dm_sob`` is high, in which
+reset or a BIST pass           case the word starts block 0
+``dm_sob`` at word 0           normal start of a block
+``dm_sob`` at word k, k = 1    early start. The top closes the short block
+to 1023                        with ``1024 - k`` words of zero values while
+                               ``dm_ready`` is low, then passes this word
+                               as word 0 of a new block. Framing error.
+no ``dm_sob`` at word 0        missing start. The word starts a new block
+                               anyway. Framing error.
+=============================  ==============================================
+
+The engines always receive exactly ``1024 - k`` zero words, and no
+demapper word is lost or repeated. ``dm_ready`` falls at the second rising
+edge after the transfer of the early start word and stays low for at most
+``1024 - k`` cycles. The exact count depends on how full the short input
+buffer is, because the buffer absorbs the words already in flight, and with
+``dm_valid`` held high it is ``1023 - k``. The example shows a start at word
+1021, so three zero words complete the old block. N0 to N3 are words 0 to 3
+of the new block.
+
+================  =====  =====  ====  ====  ====  ====  ====
+cycle             0      1      2     3     4     5     6
+================  =====  =====  ====  ====  ====  ====  ====
+dm_valid          1      1      1     1     1     1     1
+dm_ready          1      1      1     1     0     0     1
+dm_sob            0      1      0     0     0     0     0
+dm_llr            W1020  N0     N1    N2    N3    N3    N3
+word to engines   1020   zero   zero  zero  N0    N1    N2
+================  =====  =====  ====  ====  ====  ====  ====
+
+The last row is drawn without the fixed delay of the input stage. A late
+start is a missing start followed by an early one and counts twice. A start
+that comes three words late, for example, lands on word 3 of the block that
+the top has already begun, and 1,021 zero words close that block. Words
+dropped while hunting are not framing errors. The framing error count
+saturates at 255 and is read on the ring (top node, register 3).
+
+Framer output
+=============
+
+The framer has no ready. The top sends a word in every cycle in which
+engine 5 drains a word of a received block, with ``fr_valid`` high. Word 0 of
+a block carries ``fr_sob``. The block's last word carries ``fr_count_valid``
+and the block's flip total on ``fr_count``, which is zero on every other
+cycle. ``fr_sob`` and ``fr_count_valid`` are only high together with
+``fr_valid``, and ``fr_bits`` has no meaning while ``fr_valid`` is low.
+
+In the example a block ends and the next begins, with one cycle of gap that
+a demapper pause caused upstream. C is the total of block n.
+
+==============  =====  =====  ====  ====  ====
+cycle           0      1      2     3     4
+==============  =====  =====  ====  ====  ====
+fr_valid        1      1      0     1     1
+fr_sob          0      0      0     1     0
+fr_bits         1022   1023   x     0     1
+fr_count_valid  0      1      0     0     0
+fr_count        0      C      0     0     0
+==============  =====  =====  ====  ====  ====
+
+Each engine holds three blocks, so block n leaves the framer port while block
+n+18 enters at the demapper port, delayed by a small fixed number of words
+for the registers along the way. Output moves only when input moves. The
+framer therefore sees the last blocks of a stream only when 18 more blocks
+have followed them, and a testbench compares the two streams word by word,
+not cycle by cycle.
+
+After a core reset or a BIST pass ``fr_valid`` stays low until block 0 of
+the new stream leaves, which happens while block 18 enters.
+
+Configuration ring
+==================
+
+The ring is eight bits wide and runs on ``ring_clk``. A byte goes from
+``ring_in`` to the top's node, through engines 0 to 5 and back out on
+``ring_out``. A byte presented on ``ring_in`` in cycle c appears on
+``ring_out`` in cycle c+8, valid or not. Cycles with ``ring_in_valid`` low
+travel the ring as gaps.
+
+Packets
+-------
+
+A packet is two valid bytes, a header and a data byte, which need not be in
+consecutive cycles.
+
+==========  ======  =========================================================
+byte        bits    meaning
+==========  ======  =========================================================
+header      7       1 for a write, 0 for a read
+header      6:4     hop count. 0 addresses the top's node, 1 to 6 engines 0
+                    to 5, and 7 means already served.
+header      3:0     register address
+data        7:0     write data, or the read result on the way back
+==========  ======  =========================================================
+
+A node that receives hop 0 serves the packet. A write stores the data byte in
+the register, and read-only or unused addresses ignore it. A read replaces
+the data byte with the register's value, or with 0 for an unused address.
+The node forwards the header with hop 7. A node that receives hop 7 forwards
+the packet unchanged, and any other hop is forwarded decremented. Every
+packet therefore leaves ``ring_out`` with hop 7.
+
+Every node tracks the byte phase of its input, which starts at the header
+after a ring reset. A lone valid byte shifts the phase of every node, and
+only a ring reset puts it right.
+
+For example, reading register 1 of engine 2 and then clearing the correction
+enable of engine 3 takes these bytes:
+
+====================  ===========  ===========  ===========  ===========
+                      cycle 0      cycle 1      cycle 2      cycle 3
+====================  ===========  ===========  ===========  ===========
+ring_in_data          0x31         0x00         0xC1         0x00
+ring_out_data (c+8)   0x71         0x01         0xF1         0x00
+====================  ===========  ===========  ===========  ===========
+
+Registers
+---------
+
+Engine node registers:
+
+=======  ==========  =====  ==================================================
+address  access      reset  contents
+=======  ==========  =====  ==================================================
+0        read        0x45   identifier
+1        read,       0x01   bit 0: correction enable, other bits read 0
+         write
+2        read,       0x00   scratch
+         write
+3        read        0x00   bit 0: a block start was seen off word 0
+                            (sticky)
+4 to 6   read        0x00   the count that this engine sent on
+                            ``win_out_count`` with the last received block
+                            it drained, bits 7:0, 15:8 and 16
+7 to 15  unused      0x00
+=======  ==========  =====  ==================================================
+
+Top node registers:
+
+=======  ==========  =====  ==================================================
+address  access      reset  contents
+=======  ==========  =====  ==================================================
+0        read        0x54   identifier
+1        unused      0x00
+2        read,       0x00   scratch
+         write
+3        read        0x00   framing error count, saturating at 255
+4 to 15  unused      0x00
+=======  ==========  =====  ==================================================
+
+The read/write registers live in the ring domain and only a ring reset
+returns them to their reset values. The status registers (engine registers
+3 to 6, top register 3) hold core-domain values. A core reset clears them,
+and so do the clears at the start and at the end of a BIST pass.
+
+The correction enable reaches the engine's core domain through a two-flop
+synchronizer and is tracked at all times. Status values reach the ring domain
+as snapshots behind a toggle handshake, so a status read returns a value at
+most ten ``ring_clk`` cycles (100 ns) old. After a core reset the snapshots
+pause for 64 core cycles before they resume.
+
+The count in registers 4 to 6 is the running total of engines 0 up to this
+one, so engine k's own flips in a block are its count minus engine k-1's.
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 for its state machine, ``tdi`` and ``tdo``, and
+shifts every register least significant bit first. There is no
+boundary-scan register, since the block's pins are internal to the DSP. The
+differences from a stock TAP are these:
+
+* ``tdo`` is 0, not high-impedance, outside the Shift-IR and Shift-DR states.
+* ``trst_n`` resets the TAP asynchronously, also with ``tck`` stopped, and
+  its release is synchronized to ``tck``.
+* The maker code in IDCODE is left zero for the integrator to fill in.
+
+The instruction register has 4 bits and captures ``0001``.
+
+===========  ====  =============  ============================================
+instruction  code  data register  contents
+===========  ====  =============  ============================================
+IDCODE       0001  32 bits        0x1F0EC001 (version 1, part 0xF0EC, maker
+                                  code 0), selected after TAP reset
+BIST_CTRL    1000  1 bit          run request, captures its own value
+BIST_STATUS  1001  18 bits        memory BIST status, below
+BYPASS       1111  1 bit          captures 0. Every unused code selects
+                                  BYPASS.
+===========  ====  =============  ============================================
+
+BIST_STATUS:
+
+======  ==========================================================
+bits    contents
+======  ==========================================================
+0       busy, a pass is running
+1       done, the last pass tested all six engines
+2       fail, the pass found a failure
+5:3     engine of the first failure (0 to 5)
+9:6     bank of the first failure (0 to 11)
+17:10   row of the first failure (0 to 255)
+======  ==========================================================
+
+Memory BIST
+===========
+
+A pass starts when the core domain sees the run request change from 0 to 1, at
+most five ``core_clk`` cycles after the falling edge of ``tck`` in the
+Update-DR state that sets it. The core side then clears the engines and the
+framing, holds ``dm_ready`` low, clears the status and sets busy. The engines
+are tested one at a time, from 0 to 5, each with March C- on its twelve banks
+in parallel, which takes 2,560 cycles an engine. A complete pass takes about
+15,400 ``core_clk`` cycles, and never more than 16,000.
+
+The pass continues after a failure, and the status keeps the first failure
+in test order. Within one engine and one operation the lowest failing bank
+is kept. Done is set when engine 5 finishes. The engines and the framing are
+then cleared again, busy falls, ``dm_ready`` rises two cycles later and the
+top hunts for a block start. The status stays until the next pass starts,
+and the run request stays 1 until it is written 0.
+
+A pass is aborted by writing the run request to 0, by ``trst_n``, or by a core
+reset. An aborted pass ends like a complete one, with busy cleared and done
+left 0. Fail and the failure fields show what was found before the abort. A
+core reset also clears the status.
+
+For example, a single bit stuck at 1 in bank 7, row 0x35 of engine 2 fails
+the first read of row 0x35 in the element ``up(r0,w1)``. After the pass
+BIST_STATUS reads 0x0D5D6 (done, fail, engine 2, bank 7, row 0x35).
+
+Busy reaches the TAP through a two-flop synchronizer on ``tck``. While busy
+reads 1, every other bit of BIST_STATUS reads 0. Done, fail and the failure
+fields change only while the core side is busy, so once busy reads 0 they
+are stable and show the final result of the last pass.
+
 Engine: ofec_engine
 ===================
 
-Every engine port is registered at the engine's edge.
+Every engine port is registered at the engine's edge. The engines abut
+through channels, and the top gives each engine port 60% of the period
+outside it, which leaves 400 ps inside. Of the 600 ps outside, the
+neighbour's register and the channel wire take 20% of the period each, and
+20% is margin.
 
 =================  =====  =======  ==========================================
 port               dir    width    meaning
@@ -71,3 +385,124 @@ test_mode          in     1        scan test mode
 scan_in            in     16       scan segment inputs
 scan_out           out    16       scan segment outputs
 =================  =====  =======  ==========================================
+
+The window ports carry one word per step and have no ready, since an engine
+accepts a word in every cycle in which ``win_in_valid`` is high. The count
+ports are zero except on word 1023 of a block. An engine drains blocks that
+it has not received with ``win_out_valid`` low, so the next engine takes no
+step for them.
+
+On the rising edge of ``bist_start`` the engine clears its failure record
+and runs March C- on its banks. ``bist_done`` rises at the end of the test
+and stays high while ``bist_start`` is high. ``bist_fail``,
+``bist_fail_bank`` and ``bist_fail_addr`` are valid while ``bist_done`` is
+high and hold until the next rising edge of ``bist_start``. Lowering
+``bist_start`` before ``bist_done`` stops the test. The engine's window is
+not usable after a test until the top clears it.
+
+Resets
+======
+
+Each clock domain has its own reset, and a reset of one domain alone leaves
+the other two running. Every reset is asserted asynchronously and released
+through a two-flop synchronizer on its own clock, so the synchronized reset
+ends at the second rising edge at which the reset input is high. The core
+domain registers it once more before it reaches the window logic and the
+engines, so its internal reset ends at the third such edge.
+
+===========  ===============================  ================================
+reset        seen at the ports while low      first cycles after release
+===========  ===============================  ================================
+core_rst_n   ``dm_ready``, ``fr_valid``,      ``dm_ready`` rises two cycles
+             ``fr_sob`` and                   after the internal reset ends,
+             ``fr_count_valid`` low,          at the fifth rising edge with
+             ``fr_count`` 0. The ring and     ``core_rst_n`` high, so the
+             the TAP work normally. A BIST    first word is taken at the
+             pass is aborted.                 sixth. The top hunts for a
+                                              block start.
+ring_rst_n   ``ring_out_valid`` low,          The byte taken at the third
+             ``ring_in`` ignored, packets in  rising edge with ``ring_rst_n``
+             flight dropped. Ring registers   high is the first one accepted,
+             return to their reset values,    and it is a header. Status
+             and the engines' correction      reads may return 0 for the
+             enables follow within three      first ten cycles.
+             core cycles. Traffic goes on.
+trst_n       TAP in Test-Logic-Reset with     The TAP follows ``tms`` from
+             IDCODE selected, ``tdo`` 0, run  the third rising edge of
+             request 0, which aborts a BIST   ``tck`` with ``trst_n`` high.
+             pass. Works without ``tck``.
+===========  ===============================  ================================
+
+The core reset in cycles. ``core_rst_n`` is shown as sampled at each rising
+edge and the other rows as they are after it.
+
+==================  ====  ====  ====  ====  ====  ====  ====
+rising edge         0     1     2     3     4     5     6
+==================  ====  ====  ====  ====  ====  ====  ====
+core_rst_n          0     1     1     1     1     1     1
+synchronized reset  1     1     0     0     0     0     0
+internal reset      1     1     1     0     0     0     0
+dm_ready            0     0     0     0     0     1     1
+==================  ====  ====  ====  ====  ====  ====  ====
+
+With ``dm_valid`` high after edge 5, the first word is taken at edge 6. A
+word whose handshake completes at the first edge with ``core_rst_n`` low is
+dropped with the blocks in flight.
+
+Conflicts and special cases
+===========================
+
+The table gives the outcome wherever two requests can meet on one register
+or resource, or says that the order is free.
+
+=================================  ===========================================
+case                               outcome
+=================================  ===========================================
+ring write to the correction       The core copy follows the ring register
+enable while the engine decodes    two core cycles later, three at most
+                                   because the clocks are asynchronous. Words
+                                   written back in that window may use either
+                                   setting. For a bit-exact comparison the
+                                   enable is changed in core reset or while
+                                   no words enter.
+ring read of a status register     The read returns a snapshot at most ten
+while the core side updates it     ring cycles old. The three bytes of a flip
+                                   count are separate reads and may come from
+                                   different blocks, so read 4, 5, 6 and 4
+                                   again, and repeat when register 4 changed.
+a read and a write of one          Served in ring order. A read that follows
+register on the ring               a write returns the written value.
+ring packets addressed to a node   Served by the ring register as usual.
+in core reset                      Writes are taken and the core copy
+                                   follows when the reset ends. Status reads
+                                   return the last snapshot or 0.
+ring reset with packets in         Bytes inside the ring are dropped, so the
+flight                             host may see a header without its data
+                                   byte and must discard it.
+BIST run request set while a pass  Ignored. A new pass needs the request
+runs                               written 0, which aborts the running pass,
+                                   and then 1. Two Update-DR states are at
+                                   least three ``tck`` cycles apart, so the
+                                   core side always sees the 0.
+BIST started during traffic        Traffic is lost. ``dm_ready`` falls, the
+                                   words and blocks in the pipeline are
+                                   dropped, and a block that was leaving is
+                                   cut short at the framer without its
+                                   count. No BIST data reaches the framer.
+BIST run request 1 when a core     Starts nothing. The request must be
+reset ends                         written 0 and then 1.
+core reset during a pass           The pass is aborted and the status
+                                   cleared, and the run request stays 1.
+``trst_n`` during a pass           The pass is aborted. The status shows the
+                                   aborted pass.
+core reset during traffic          All blocks in flight are lost, and a
+                                   block that was leaving is cut short at the
+                                   framer without its count.
+traffic during a ring reset or a   Undisturbed, except that the correction
+TAP reset                          enables return to 1 and that a TAP reset
+                                   aborts a running BIST pass.
+ring and TAP during a core reset   Undisturbed.
+block start at an unexpected word  See `Framing`_.
+release of the three resets        The order is free. Each domain starts
+                                   from its own reset values.
+=================================  ===========================================

@@ -130,13 +130,13 @@ Step schedule
 Steps are numbered ``t = 0 .. 1023`` within the period in which block ``n+1``
 streams in. In that period:
 
-* the drain reads word ``t`` of block ``n-2`` and sends it downstream;
-* the fill writes input word ``t-1`` into the same slot (fill lag 1; word 1023
-  is written at step 0 of the next period);
-* the decoder reads codeword ``c = (t - 1) div 8`` of block ``n``, beat
+* The drain reads word ``t`` of block ``n-2`` and sends it downstream.
+* The fill writes input word ``t-1`` into the same slot (fill lag 1, so word
+  1023 is written at step 0 of the next period).
+* The decoder reads codeword ``c = (t - 1) div 8`` of block ``n``, beat
   ``b = (t - 1) mod 8``, in its first pass (decode offset 1, so codeword 127
-  reads its last beat at step 0 of the next period);
-* the second pass of a codeword re-reads beat ``b`` ``L2 = 25`` steps after its
+  reads its last beat at step 0 of the next period).
+* The second pass of a codeword re-reads beat ``b`` ``L2 = 25`` steps after its
   first-pass read, and writes the updated word back ``L3 = 30`` steps after the
   first-pass read.
 
@@ -255,149 +255,88 @@ Top level
 Input stage and framing
 -----------------------
 
-The demapper port is registered at the bottom edge, clipped and framed. The
-framing logic counts words 0 to 1023 and always hands the engines whole
-1,024-word blocks; engines use ``win_in_sob`` only as a check.
-
-=============================  ==============================================
-event                          action
-=============================  ==============================================
-after core reset or BIST       hunt: accepted words are dropped until the
-                               first word with ``dm_sob`` high, which starts
-                               block 0
-``dm_sob`` at word 0           normal start of a block
-``dm_sob`` at word 1 .. 1023   early start: the top closes the short block
-                               with zero values while ``dm_ready`` is low,
-                               then takes the word as word 0 of a new block;
-                               framing error
-no ``dm_sob`` at word 0        missing start: the word starts a new block
-                               anyway; framing error
-=============================  ==============================================
-
-A late start is a missing start followed by an early one. ``dm_ready`` is low
-in core reset, for two cycles after it, while padding, and during memory BIST.
-Framing errors are counted (eight bits, saturating) and readable on the ring.
+The demapper port is registered at the bottom edge, and each value is clipped
+to four bits as given under Soft values. The framing logic counts words 0 to
+1023 and always hands the engines whole 1,024-word blocks, so a misplaced
+block start can never shorten a block inside an engine. A start that comes
+early is handled by padding the short block with zero values while
+``dm_ready`` is low, and a missing start is supplied at word 1,024. Both are
+framing errors. Engines use ``win_in_sob`` only as a check. The framing
+table, the handshake and the cases in which ``dm_ready`` is low are given in
+*Ports and registers* (Demapper input).
 
 Output stage
 ------------
 
-After engine 5 the top registers the hard bit of each value on ``fr_bits``
-(lane ``l`` on bit ``l``) at the top edge, with ``fr_valid`` and ``fr_sob`` on
-word 0 of each block. On each block's last word ``fr_count_valid`` is high and
-``fr_count`` carries the block's flip total; otherwise both are zero. The
-framer has no ready: the top sends a word in every cycle in which engine 5
-drains one.
+After engine 5 the top takes the hard bit of each value and registers the 16
+decisions and the block's flip total at the top edge. The framer has no
+ready, so the top sends a word in every cycle in which engine 5 drains one.
+The signals are given in *Ports and registers* (Framer output).
 
 Configuration ring
 ==================
 
-Configuration travels an eight-bit ring on ``ring_clk``: from ``ring_in`` to
-the top's node, then through engines 0 to 5, and back to ``ring_out``. Every
-node registers the ring once, so a byte takes 8 ``ring_clk`` cycles from
-``ring_in`` to ``ring_out``.
-
-A packet is two valid bytes, a header and a data byte. Each node tracks the
-byte phase of its input, which starts at the header after ring reset. Valid
-bytes of a packet need not be consecutive.
-
-==========  ======  =========================================================
-byte        bits    meaning
-==========  ======  =========================================================
-header      7       1 for a write, 0 for a read
-header      6:4     hop count: 0 addresses the top's node, 1 to 6 engines 0
-                    to 5, 7 means already served
-header      3:0     register address
-data        7:0     write data, or the read result on the way back
-==========  ======  =========================================================
-
-A node that receives hop 0 serves the packet: a write stores the data byte in
-the register (read-only and unused addresses ignore it), a read replaces the
-data byte with the register's value (0 for an unused address). It forwards the
-header with hop 7. A node that receives hop 7 forwards it unchanged, and any
-other hop is forwarded decremented.
-
-Engine node registers:
-
-=======  ========  =====  =====================================================
-address  access    reset  contents
-=======  ========  =====  =====================================================
-0        read      0x45   identifier
-1        read,     0x01   bit 0: correction enable; other bits read 0
-         write
-2        read,     0x00   scratch
-         write
-3        read      0x00   bit 0: a block start was seen off word 0 (sticky)
-4 .. 6   read      0      flip count of the last drained block, bits 7:0,
-                          15:8 and 16
-=======  ========  =====  =====================================================
-
-Top node registers:
-
-=======  ========  =====  =====================================================
-address  access    reset  contents
-=======  ========  =====  =====================================================
-0        read      0x54   identifier
-2        read,     0x00   scratch
-         write
-3        read      0x00   framing error count
-=======  ========  =====  =====================================================
+Configuration travels an eight-bit ring on ``ring_clk``. It enters at the
+top's node, passes engines 0 to 5 and returns to ``ring_out``. Every node
+registers the ring once. Because the engines are identical and hardened once,
+a packet addresses a node by hop count rather than by a fixed address, and
+every node decrements the count on the way. The packet format and the
+registers of both node types are given in *Ports and registers*
+(Configuration ring).
 
 The correction enable reaches the engine's core domain through a two-flop
 synchronizer and is always tracked, so the core copy equals the ring register
 two core cycles after any write or reset. Status values travel to the ring
-domain as a snapshot behind a toggle handshake, renewed every few ring cycles.
+domain as a snapshot behind a toggle handshake, renewed every few ring
+cycles. Ring registers are not reset by a core reset, so an engine never
+decodes with a setting that differs from its ring register.
 
 Test access port
 ================
 
 The TAP on ``tck`` follows IEEE 1149.1 for its state machine, ``tdi`` and
-``tdo``. Its instruction register has 4 bits and captures ``0001``. ``trst_n``
-resets the TAP asynchronously, without ``tck``; its release is synchronized to
-``tck``. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside the
-Shift-IR and Shift-DR states. There is no boundary-scan register, since the
-block's pins are internal to the DSP.
-
-===========  ====  ============  ==============================================
-instruction  code  data register  contents
-===========  ====  ============  ==============================================
-IDCODE       0001  32 bits       0x1F0EC001 (version 1, part 0xF0EC, maker code
-                                 left zero for the integrator), selected after
-                                 TAP reset
-BIST_CTRL    1000  1 bit         run request; captures its value
-BIST_STATUS  1001  18 bits       bit 0 busy, 1 done, 2 fail, 5:3 engine,
-                                 9:6 bank, 17:10 address of the first failure
-BYPASS       1111  1 bit         captures 0; every unused code selects it
-===========  ====  ============  ==============================================
+``tdo``. It holds BYPASS, IDCODE and the BIST control and status registers, and
+there is no boundary-scan register, since the block's pins are internal to the
+DSP. ``trst_n`` resets the TAP asynchronously, also with ``tck`` stopped, and
+its release is synchronized to ``tck``. This matters at power-up, when ``tck``
+may not run, because a random value of the run request would otherwise start
+memory BIST and block traffic. ``tdo`` changes on the falling edge of ``tck``
+and is 0 outside the Shift-IR and Shift-DR states. The instructions and
+registers are given in *Ports and registers* (Test access port).
 
 Memory BIST
 ===========
 
-Setting the run request starts a pass. The core side takes the request through
-a synchronizer and, on its rising edge, clears every engine's window state and
-the top's framing as a core reset does, holds ``dm_ready`` low, and tests the
-engines one at a time, 0 to 5. Blocks in flight are lost. Each engine runs
-March C- on its twelve banks in parallel at 1.0 GHz through the bank collars:
+Setting the run request starts a pass. The core side takes the request
+through a synchronizer and, on its rising edge, clears every engine's window
+state and the top's framing as a core reset does, holds ``dm_ready`` low, and
+tests the engines one at a time, 0 to 5. Blocks in flight are lost. Each
+engine runs March C- on its twelve banks in parallel at 1.0 GHz through the
+bank collars:
 
 ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}``
 
-with all-zero and all-one 64-bit words, one operation per cycle, 2,560 cycles
-an engine. An engine records its first failing bank and row (the lowest bank
-when several fail together). The top keeps the first failure of the pass.
-Clearing the run request, or a TAP reset, aborts the pass. At the end of a pass,
-done or aborted, the engines and the framing are cleared again and traffic
-resumes with a hunt for a block start. BIST status bits stay until the next
-pass starts.
+with all-zero and all-one 64-bit words, one operation per cycle. That is ten
+operations on each of 256 rows, or 2,560 cycles an engine. An engine records
+its first failing bank and row (the lowest bank when several fail together),
+and the top keeps the first failure of the pass.
+
+Clearing the run request, or a TAP reset, aborts the pass. At the end of a
+pass, done or aborted, the engines and the framing are cleared again and
+traffic resumes with a hunt for a block start. BIST status bits stay until
+the next pass starts. Testing one engine at a time keeps the BIST power below
+the workload's (see Floorplan, power and clocking).
 
 Clocks, resets and modes
 ========================
 
-=========  ================================  ===============================
-clock      period                            domain
-=========  ================================  ===============================
-core_clk   1.0 ns (func, bist), 10 ns (scan)  datapath, BIST, scan
-ring_clk   10 ns                             configuration ring
-tck        40 ns                             TAP
-=========  ================================  ===============================
+=========  ===================================  =====================
+clock      period                               domain
+=========  ===================================  =====================
+core_clk   1.0 ns (func, bist), 10 ns (scan)    datapath, BIST, scan
+ring_clk   10 ns                                configuration ring
+tck        40 ns                                TAP
+=========  ===================================  =====================
 
 The clocks are mutually asynchronous. Each has an active-low reset
 (``core_rst_n``, ``ring_rst_n``, ``trst_n``), synchronized once in the top.
@@ -408,16 +347,20 @@ scan chains and take ``trst_n`` asynchronously.
 ===========  ===================================================================
 reset        effect of this reset alone
 ===========  ===================================================================
-core_rst_n   clears the engines' window state, counts and outputs, the framing
-             (back to hunting), the BIST controller and the output stage;
-             ``dm_ready`` is low until two cycles after it ends; ring registers
-             keep their values and the engines track them again after it
-ring_rst_n   returns ring registers to their reset values and drops packets in
-             flight; ``ring_out_valid`` is low and ``ring_in`` is ignored; the
-             core copies follow the reset values
-trst_n       resets the TAP to Test-Logic-Reset with IDCODE selected and clears
-             the run request, which aborts a BIST pass
+core_rst_n   Clears the engines' window state, counts and outputs, the framing
+             (which goes back to hunting), the BIST controller and the output
+             stage. ``dm_ready`` is low until two cycles after the reset ends.
+             Ring registers keep their values, and the engines track them
+             again after the reset.
+ring_rst_n   Returns the ring registers to their reset values and drops the
+             packets in flight. ``ring_out_valid`` is low and ``ring_in`` is
+             ignored. The core copies follow the reset values.
+trst_n       Resets the TAP to Test-Logic-Reset with IDCODE selected and clears
+             the run request, which aborts a BIST pass.
 ===========  ===================================================================
+
+The cycles in which each port comes out of reset are given in *Ports and
+registers* (Resets).
 
 Clock gates are not written in the RTL. Synthesis puts an ASAP7 ICG cell on
 each register enable, with its test enable tied to ``test_mode`` afterwards.
@@ -425,3 +368,155 @@ each register enable, with its test enable tied to ``test_mode`` afterwards.
 Signoff modes are ``func``, ``scan_shift``, ``scan_capture`` and ``bist``. In
 both scan modes ``core_clk`` runs at 100 MHz, ``test_mode`` is 1, clock gates
 are open and reset synchronizers are bypassed.
+
+Floorplan, power and clocking
+=============================
+
+The decoder is a column of the die between carrier recovery and the client
+framer, so the window flows from bottom to top. Engines 0 to 5 are stacked in
+that order, all in the same orientation, with the top's logic in a strip
+below engine 0 and a strip above engine 5.
+
+Engine
+------
+
+An engine is a slab of about 4.5 to 1. Its window input lies on the long
+bottom (upstream) edge with ``core_clk`` at the centre, and every window
+output pin sits on the top edge straight above its input twin. The control,
+ring, BIST and scan pins go on the left edge.
+
+The twelve banks take 12 × 16.72 × 42.0 = 8,427 um². The core must reach 48%
+utilization at sign-off with cells, taps and banks counted, and the routed
+cell area is about 20% above the synthesized one once the clock tree, repair
+and hold cells are in. Taps (one 0.03 um² cell per 25 um of row) add under
+0.5%. The core area is therefore
+
+``A = (1.2 × synthesized cell area + 8,427 um²) / 0.476``
+
+with width ``sqrt(4.5 A)``. The planned core of 330 by 74 um (24,420 um²)
+holds 2,660 um² of synthesized cells, and the banks alone take 34.5% of it.
+If the first synthesis gives 3,500 um², for example, the core grows to
+26,530 um², about 345 by 77 um. The die adds a margin of a few um around
+the core (about 340 by 76 um for the planned core).
+
+The banks stand upright in six mirrored pairs along the bottom edge. The two
+banks of a pair face their pin edges across a collar channel of 10 um, which
+holds both banks' collar registers (138 per bank), the BIST input muxes and
+the hold buffers. That is about 100 um² of cells in a 420 um² channel, and its
+480 vertical tracks on M3 and M5 carry the pair's 276 nets to the logic
+above. A pair is
+43.4 um wide, so the pairs sit on a 55 um pitch with about 11.6 um of
+standard-cell rows between them. The crossbar, the Chase decoder and the
+update logic fill the 32 um strip above the banks, with the decoder at the
+centre. Since the bank output is registered in the collar, a read then has a
+whole cycle to cross at most half the slab (about 165 um) to the decoder.
+
+Engines route M1 to M6. Their grid has M1 and M2 rails and M5 and M6 straps,
+is strapped over every bank to the bank's M4 supply pins, and ends in M6
+supply pins.
+
+Column
+------
+
+The top is about 360 um wide: the engine's 340 um plus a 20 um margin on the
+left for the top's ring, scan and BIST nets and its left-edge pins. It is
+about 545 um tall: six engines of 76 um, five channels of 10 um and two
+strips of about 20 um. The strips' height is set by the routing from the port
+pins to the engine pins and by the clock branches, not by cell area, since
+the top's logic needs only a few hundred um². The bottom strip holds the
+input stage, the TAP, the BIST controller, the ring head and the reset
+synchronizers, with the demapper pins on the bottom edge. The top strip holds
+the output stage and the ring tail, with the framer pins on the top edge.
+The ring, TAP and scan pins are on the left edge.
+
+The channels between engines are no wider than 10 um. The window nets cross
+them straight, because each engine's output pins lie directly below the next
+engine's input pins. The top routes signals up to M7 and may cross the
+engines there. M8 and M9 carry power only.
+
+Power
+-----
+
+The static IR limit is 3% at 1.25 times the worst load. Drop scales with
+current, so at the workload's power the budget is 3% / 1.25 = 2.4%. The
+drops of the two levels add, and we give 0.6% to the inside of an engine and
+1.8% to the top (4.2 mV and 12.6 mV at 0.70 V), because the top carries every
+engine's current sideways from the bumps.
+
+The top adds M7 straps that land on the engines' M6 pins, and M8 and M9
+straps, fed from one bump array of 50 um pitch on M9 with VDD and VSS
+alternating. Over the column that is 7 by 11 bumps, 39 of one rail and 38 of
+the other, and no spot is more than about 50 um from a bump of its own rail.
+Only these bumps are given to sign-off, each as points on the M9 straps under
+its pad. The straps are sized to keep the top's drop within 1.8%.
+
+The workload is full-rate decoding at a pre-FEC BER of 2.0e-2. The bank's
+Liberty charges 1.345 pJ on each clock edge, or 2.69 mW for a bank at
+1.0 GHz. The bank clocks are not gated, so every bank draws this whether it
+is accessed or not, which gives 32.3 mW an engine and 194 mW for 72 banks.
+The planning estimate of 2 mW for a bank accessed every cycle gives only
+96 mW, with 8 of 12 banks accessed a step. Sign-off power uses the Liberty,
+so the grid is sized on 194 mW for the banks (about 280 mA at 0.70 V, or
+7 mA a VDD bump) plus the logic's power from the workload run.
+
+Memory BIST tests one engine at a time. Its 12 banks are accessed every
+cycle, 24 mW by the planning estimate, against 48 bank accesses a cycle at
+full rate (96 mW). With the Liberty the banks draw the same 194 mW in both
+modes, so the difference lies in the logic. During BIST no engine takes a
+step, and only one sequencer and its collars switch.
+
+Clock tree
+----------
+
+A trunk tapped from bottom to top would put about 200 ps between engine 0
+and engine 5, against a skew target of 100 ps across the core domain.
+``core_clk`` therefore enters at the bottom edge, runs up to the middle of
+the column (about 272 um) and drives the six engine pins and both strips
+through branches of equal length and equal stage count. The longest
+branches reach the two strips and engine 0, at about 260 um, and the others
+are matched to them. Each engine builds its own tree from its pin, with the
+banks' clock pins on the register tree, and the top's flops are delayed to
+match the engines' insertion delay.
+
+=============================  ======
+skew budget                    ps
+=============================  ======
+between branch taps            30
+inside an engine               50
+inside the top                 20
+total across the core domain   100
+=============================  ======
+
+The flat timing and skew scripts check this at SS and FF.
+
+Scan and test
+=============
+
+There are 16 scan chains. Each starts at a ``scan_in`` pin near the bottom
+of the left edge, threads the bottom strip, engines 0 to 5 in order and the
+top strip, and ends at a ``scan_out`` pin near the top of the left edge, so
+no chain needs a return wire. Shift and capture run at 100 MHz with
+``test_mode`` at 1, which opens the clock gates and bypasses the reset
+synchronizers.
+
+Each engine's flops are split into 16 segments of equal length, stitched in
+placement order, and each segment ends in a lockup latch of its own. With
+one more latch at the exit of the bottom strip, a chain meets a lockup latch
+at each of its seven crossings from one clock tree to the next, 112 latches
+in all. The latch holds the data for half a shift period, far more than the
+skew between trees.
+
+The engines are identical, so segment k has the same length in all six. When
+an engine's flop count is not a multiple of 16, some segments are one flop
+longer and their chains gain six flops. The top's segments are cut to take
+those six back, so the chains come out within one flop of each other. That
+meets 1% for any chain above 100 flops, and the collar registers alone give
+each chain 6 × 12 × 138 / 16, about 620 flops. Each chain crosses each
+channel once, and the scan wiring stays well under 5% of the routed length.
+
+Ring and TAP flops are not on the chains. They are clocked by ``ring_clk``
+and ``tck``, and the TAP's take ``trst_n`` asynchronously. They are tested
+through their own serial paths. The banks are tested by memory BIST, and
+their collar registers are on the chains. On the final netlist a BIST pass
+must report nothing on clean memories, and must report the engine, bank and
+row of a stuck bit injected into one bank.
