@@ -225,18 +225,26 @@ one pattern per step.
 Soft update
 -----------
 
-The second pass re-reads the codeword's 16 words and writes back, for every
-position ``j`` with hard bit ``h`` and magnitude ``m``:
+The second pass re-reads the codeword's 16 words and writes them back. Only
+the values in the best candidate's flip set ``T`` change: each moves towards
+the candidate's decision by ``d = rho div 2`` steps of its signed value, so a
+value crosses zero only when the decision is more reliable than the value.
+For a position ``j`` with hard bit ``h`` and magnitude ``m``:
 
-================================  ==============  ==================================
-case                              hard bit        magnitude
-================================  ==============  ==================================
-codeword failed, or correction    ``h``           ``m``
-disabled by the ring
-``j`` in ``T`` of the best        ``1 - h``       ``rho``
-candidate
-otherwise                         ``h``           ``min(7, m + (rho + 1) div 2)``
-================================  ==============  ==================================
+=====================================  ==========  ==============
+case                                   hard bit    magnitude
+=====================================  ==========  ==============
+codeword failed, correction disabled   ``h``       ``m``
+by the ring, or ``j`` not in ``T``
+``j`` in ``T`` and ``d > m``           ``1 - h``   ``d - m``
+``j`` in ``T`` and ``d <= m``          ``h``       ``m - d``
+=====================================  ==========  ==============
+
+For example, a value of magnitude 1 in ``T`` with ``rho = 7`` changes sign
+and leaves with magnitude 2, while a value of magnitude 5 in the same set keeps
+its sign with magnitude 2. Values outside ``T`` are not reinforced, because
+reinforcing the bits of a wrong candidate made later iterations repeat its
+errors (see Decoding performance).
 
 Flip counts
 -----------
@@ -247,7 +255,47 @@ last word (word 1023). When the engine drains a block, it sends that count plus
 its own flips into the block on ``win_out_count`` with the block's last word.
 ``win_out_count`` is zero on every other word. The count leaving engine 5 is
 the block's total over the six engines. Counts are 17 bits wide and do not
-wrap, because six engines can change at most 98,304 values of a block.
+wrap: a value lies in two codewords, and a codeword changes at most ``L + 3``
+values, so six engines change at most 6 x 256 x 8 = 12,288 values of a block.
+
+Decoding performance
+====================
+
+The reference model measures the bit error rate after each engine with
+TEST_PATTERNS = 16 (``python3 -m model.ber --blocks 250 --streams 4``). Bits 0
+and 1 are sent as +1 and -1 with Gaussian noise, scaled by 4 steps per unit
+amplitude, rounded and clipped to six bits, with the noise set for the
+requested hard-decision error rate. Each run sends 1,000 coder blocks as four
+streams of 250, each from a fresh encoder and pipeline. Engine ``e`` drains a
+block 3(e+1) blocks after it enters, so the last blocks of a stream do not
+reach the later engines. Errors are counted over all 16,384 values of a block.
+
+=========  ========  ========  ========  ========
+stage      2.0e-2    1.5e-2    1.0e-2    blocks
+=========  ========  ========  ========  ========
+channel    2.00e-2   1.50e-2   1.00e-2   1,000
+engine 0   1.20e-2   2.96e-3   2.39e-4   988
+engine 1   1.02e-2   1.02e-3   2.51e-5   976
+engine 2   9.97e-3   5.07e-4   1.37e-5   964
+engine 3   1.02e-2   3.22e-4   1.21e-5   952
+engine 4   1.04e-2   2.43e-4   1.16e-5   940
+engine 5   1.07e-2   2.13e-4   1.12e-5   928
+=========  ========  ========  ========  ========
+
+At the threshold of 2.0e-2 the decoder halves the error rate in the first
+two engines and then stalls near 1.0e-2, so the pipeline does not decode at
+the required threshold. This is an open item of the design review. At
+1.5e-2 and 1.0e-2 every engine improves the rate, and at 1.0e-2 it settles
+near 1e-5. In a run at 1.0e-2 most of the remaining errors were single values
+miscorrected in words that the channel had left clean, and the rest lay in
+words with three or four errors shared by two codewords (design review R9).
+
+An earlier update rule flipped every value in ``T`` outright with magnitude
+``rho`` and raised every other value by ``(rho + 1) div 2``. With it the error
+rate after engine 5 was 3.4e-2 at a pre-FEC BER of 2.0e-2 (2,000 blocks),
+worse than the channel, because the values of a wrongly chosen candidate were
+reinforced and every later engine repeated its errors. Moving only the values
+in ``T``, by ``rho div 2``, replaced it.
 
 Top level
 =========
