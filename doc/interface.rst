@@ -332,8 +332,10 @@ then cleared again, busy falls, ``dm_ready`` rises two cycles later and the
 top hunts for a block start. The status stays until the next pass starts,
 and the run request stays 1 until it is written 0.
 
-A pass is aborted by writing the run request to 0, by ``trst_n``, or by a core
-reset. An aborted pass ends like a complete one, with busy cleared and done
+A pass is aborted by writing the run request to 0, by a core reset, or by
+anything that puts the TAP in Test-Logic-Reset (``trst_n``, or five cycles of
+``tms`` high), because Test-Logic-Reset clears the run request. A tester must
+therefore not pass through Test-Logic-Reset while a pass runs. An aborted pass ends like a complete one, with busy cleared and done
 left 0. Fail and the failure fields show what was found before the abort. A
 core reset also clears the status.
 
