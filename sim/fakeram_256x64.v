@@ -1,0 +1,49 @@
+// Simulation model of the ASAP7 fakeram_256x64 macro. A write replaces the
+// addressed word. The kit's own model ORs the new data into the old word, which
+// breaks both the window and the March test, so this model is named for the
+// macro in every simulation.
+
+module fakeram_256x64 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    parameter BITS = 64;
+    parameter WORD_DEPTH = 256;
+    parameter ADDR_WIDTH = 8;
+    parameter corrupt_mem_on_X_p = 1;
+
+    output reg [BITS-1:0]       rd_out;
+    input      [ADDR_WIDTH-1:0] addr_in;
+    input                       we_in;
+    input      [BITS-1:0]       wd_in;
+    input                       clk;
+    input                       ce_in;
+
+    reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+    integer row;
+
+    // An unknown enable or address with ce_in high spoils every row, as the
+    // kit's model does. Reads return the word before the write, and a cycle
+    // with ce_in low leaves rd_out unknown.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (corrupt_mem_on_X_p && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin
+                for (row = 0; row < WORD_DEPTH; row = row + 1) begin
+                    mem[row] <= {BITS{1'bx}};
+                end
+            end else if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= {BITS{1'bx}};
+        end
+    end
+
+endmodule
