@@ -123,11 +123,11 @@ no ``dm_sob`` at word 0        missing start. The word starts a new block
 =============================  ==============================================
 
 The engines always receive exactly ``1024 - k`` zero words, and no
-demapper word is lost or repeated. ``dm_ready`` falls at the second rising
-edge after the transfer of the early start word and stays low for at most
-``1024 - k`` cycles. The exact count depends on how full the short input
-buffer is, because the buffer absorbs the words already in flight, and with
-``dm_valid`` held high it is ``1023 - k``. The example shows a start at word
+demapper word is lost or repeated. ``dm_ready`` falls within four rising
+edges after the transfer of the early start word and stays low for
+``1020 - k`` to ``1024 - k`` cycles. The exact figures depend on how full the
+short input buffer is, because the buffer absorbs the words already in
+flight. With ``dm_valid`` held high the low time is ``1023 - k`` cycles. The example shows a start at word
 1021, so three zero words complete the old block. N0 to N3 are words 0 to 3
 of the new block.
 
