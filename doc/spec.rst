@@ -220,7 +220,8 @@ in beat order. For each codeword the decoder computes, bit-exactly:
 
 ``TEST_PATTERNS`` is a parameter of ``ofec_engine`` and of the model, a
 multiple of 8 from 8 to 32. ``TEST_PATTERNS / 8`` evaluation units each score
-one pattern per step.
+one pattern per step. The engine is built with 8 patterns (``L = 3``), the
+setting that brought the first synthesis nearest the estimated engine size.
 
 Soft update
 -----------
@@ -261,41 +262,42 @@ values, so six engines change at most 6 x 256 x 8 = 12,288 values of a block.
 Decoding performance
 ====================
 
-The reference model measures the bit error rate after each engine with
-TEST_PATTERNS = 16 (``python3 -m model.ber --blocks 250 --streams 4``). Bits 0
-and 1 are sent as +1 and -1 with Gaussian noise, scaled by 4 steps per unit
-amplitude, rounded and clipped to six bits, with the noise set for the
-requested hard-decision error rate. Each run sends 1,000 coder blocks as four
-streams of 250, each from a fresh encoder and pipeline. Engine ``e`` drains a
-block 3(e+1) blocks after it enters, so the last blocks of a stream do not
-reach the later engines. Errors are counted over all 16,384 values of a block.
+The reference model measures the bit error rate after each engine
+(``python3 -m model.ber --blocks 250 --streams 4``). Bits 0 and 1 are sent as
++1 and -1 with Gaussian noise, scaled by 4 steps per unit amplitude, rounded
+and clipped to six bits, with the noise set for the requested hard-decision
+error rate. Each run sends 1,000 coder blocks as four streams of 250, each
+from a fresh encoder and pipeline. Engine ``e`` drains a block 3(e+1) blocks
+after it enters, so the last blocks of a stream do not reach the later
+engines (928 blocks reach the output). Errors are counted over all 16,384
+values of a block.
 
-=========  ========  ========  ========  ========
-stage      2.0e-2    1.5e-2    1.0e-2    blocks
-=========  ========  ========  ========  ========
-channel    2.00e-2   1.50e-2   1.00e-2   1,000
-engine 0   1.20e-2   2.96e-3   2.39e-4   988
-engine 1   1.02e-2   1.02e-3   2.51e-5   976
-engine 2   9.97e-3   5.07e-4   1.37e-5   964
-engine 3   1.02e-2   3.22e-4   1.21e-5   952
-engine 4   1.04e-2   2.43e-4   1.16e-5   940
-engine 5   1.07e-2   2.13e-4   1.12e-5   928
-=========  ========  ========  ========  ========
+==========  ========  ========  ========  ========  ========  ========
+stage       2.0e-2    2.0e-2    1.5e-2    1.5e-2    1.0e-2    1.0e-2
+patterns    8         16        8         16        8         16
+==========  ========  ========  ========  ========  ========  ========
+channel     2.00e-2   2.00e-2   1.50e-2   1.50e-2   1.00e-2   1.00e-2
+engine 0    1.47e-2   1.20e-2   4.57e-3   2.96e-3   4.05e-4   2.39e-4
+engine 1    1.49e-2   1.02e-2   2.44e-3   1.02e-3   6.54e-5   2.51e-5
+engine 2    1.58e-2   9.97e-3   1.70e-3   5.07e-4   2.91e-5   1.37e-5
+engine 5    1.83e-2   1.07e-2   1.11e-3   2.13e-4   2.15e-5   1.12e-5
+==========  ========  ========  ========  ========  ========  ========
 
-At the threshold of 2.0e-2 the decoder halves the error rate in the first
-two engines and then stalls near 1.0e-2, so the pipeline does not decode at
-the required threshold. This is an open item of the design review. At
-1.5e-2 and 1.0e-2 every engine improves the rate, and at 1.0e-2 it settles
-near 1e-5. In a run at 1.0e-2 most of the remaining errors were single values
+The engine is built with 8 patterns (the first synthesis set it, see the
+run records). At the threshold of 2.0e-2 the pipeline does not decode: the
+first engine lowers the error rate and the later ones slowly raise it again,
+with either setting. The required threshold is therefore not met, and this is
+an open item of the design review. At 1.5e-2 and 1.0e-2 every engine improves
+the rate. In a run at 1.0e-2 most of the remaining errors were single values
 miscorrected in words that the channel had left clean, and the rest lay in
 words with three or four errors shared by two codewords (design review R9).
 
 An earlier update rule flipped every value in ``T`` outright with magnitude
-``rho`` and raised every other value by ``(rho + 1) div 2``. With it the error
-rate after engine 5 was 3.4e-2 at a pre-FEC BER of 2.0e-2 (2,000 blocks),
-worse than the channel, because the values of a wrongly chosen candidate were
-reinforced and every later engine repeated its errors. Moving only the values
-in ``T``, by ``rho div 2``, replaced it.
+``rho`` and raised every other value by ``(rho + 1) div 2``. With 16 patterns
+its error rate after engine 5 was 3.4e-2 at a pre-FEC BER of 2.0e-2 (2,000
+blocks), worse than the channel, because the values of a wrongly chosen
+candidate were reinforced and every later engine repeated its errors. Moving
+only the values in ``T``, by ``rho div 2``, replaced it.
 
 Top level
 =========

@@ -6,7 +6,7 @@ import time
 
 import numpy as np
 
-from . import channel, code, top
+from . import channel, chase, code, top
 
 # Information positions 17 to 127 of every codeword's new half
 INFO_VALUES = (np.arange(code.CODEWORDS)[:, None] * code.HALF
@@ -53,7 +53,7 @@ def main():
     parser.add_argument("--blocks", type=int, default=300, help="blocks per stream")
     parser.add_argument("--streams", type=int, default=2, help="parallel streams")
     parser.add_argument("--ber", type=float, default=channel.WORKLOAD_BER)
-    parser.add_argument("--test-patterns", type=int, default=16)
+    parser.add_argument("--test-patterns", type=int, default=chase.TEST_PATTERNS)
     parser.add_argument("--seed", type=int, default=900)
     args = parser.parse_args()
 

@@ -14,6 +14,10 @@ ARRIVAL = np.array([half * HALF + beat * LANES + lane
                     for lane in range(LANES)], dtype=np.int64)
 
 
+# The engine's setting, taken from the first synthesis (runs/)
+TEST_PATTERNS = 8
+
+
 def search_length(test_patterns):
     return max(1, (test_patterns - 1).bit_length())
 
@@ -147,7 +151,7 @@ def update_batch(hard, mag, ok, flips, rho, enable=True):
     return new_hard, new_mag
 
 
-def decode(hard, mag, test_patterns=16):
+def decode(hard, mag, test_patterns=TEST_PATTERNS):
     """Decode one codeword; returns (ok, sorted flip positions, rho)."""
     ok, flips, rho, _ = decode_batch([hard], [mag], test_patterns)
     return bool(ok[0]), [int(j) for j in np.flatnonzero(flips[0])], int(rho[0])

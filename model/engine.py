@@ -25,7 +25,7 @@ class Engine:
     of block X-1 are decoded and written back.
     """
 
-    def __init__(self, test_patterns=16, correct_enable=True):
+    def __init__(self, test_patterns=chase.TEST_PATTERNS, correct_enable=True):
         self.test_patterns = test_patterns
         self.correct_enable = bool(correct_enable)
         self.blocks = {}

@@ -6,7 +6,7 @@ import time
 
 import numpy as np
 
-from . import channel, top, vectors
+from . import channel, chase, top, vectors
 from .code import WORDS
 
 CASES = os.path.join("tests", "cases")
@@ -114,7 +114,7 @@ def framing(root, seed, test_patterns):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--test-patterns", type=int, default=16)
+    parser.add_argument("--test-patterns", type=int, default=chase.TEST_PATTERNS)
     parser.add_argument("--out", default=CASES)
     args = parser.parse_args()
     if args.test_patterns % 8 or not 8 <= args.test_patterns <= 32:

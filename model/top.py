@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from . import channel
+from . import channel, chase
 from .code import WORDS, LANES
 from .engine import Engine
 
@@ -42,7 +42,7 @@ def frame(words):
 class Pipeline:
     """Six engines in series behind the clip, with per-engine correction enables."""
 
-    def __init__(self, test_patterns=16, enables=(True,) * ENGINES):
+    def __init__(self, test_patterns=chase.TEST_PATTERNS, enables=(True,) * ENGINES):
         self.engines = [Engine(test_patterns, enable) for enable in enables]
 
     def step_block(self, values):

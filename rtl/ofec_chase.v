@@ -5,7 +5,7 @@
 // applies to the re-read words 25 steps after the first read.
 
 module ofec_chase #(
-    parameter TEST_PATTERNS = 16
+    parameter TEST_PATTERNS = 8
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -6,7 +6,7 @@
 // through their collars.
 
 module ofec_engine #(
-    parameter TEST_PATTERNS = 16
+    parameter TEST_PATTERNS = 8
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,

@@ -12,8 +12,8 @@ RTL := $(wildcard $(ROOT)/rtl/ofec_chase*.v) $(wildcard $(ROOT)/rtl/ofec_gf_*.v)
 
 all: $(PATTERNS:%=run-%)
 
-# Vectors for 16 patterns are the checked-in cases; other sizes come from the model
-$(BUILD)/16/vectors.hex: $(ROOT)/tests/cases/chase/vectors.hex
+# Vectors for 8 patterns are the checked-in cases; other sizes come from the model
+$(BUILD)/8/vectors.hex: $(ROOT)/tests/cases/chase/vectors.hex
 	mkdir -p $(dir $@)
 	cp $< $@
 
