@@ -14,12 +14,15 @@ module ofec_output_stage (
     output reg  [16:0] fr_count
 );
 
-    // We take a local copy of the reset, because this stage sits at the far
-    // end of the column from the reset synchronizer.
+    // The reset crosses the column through two registers. A single copy
+    // equals the input stage's own and synthesis merges the two, which left
+    // one flop in the bottom strip driving both strips.
+    reg travel_rst_n;
     reg local_rst_n;
 
     always @(posedge clk) begin
-        local_rst_n <= rst_n;
+        travel_rst_n <= rst_n;
+        local_rst_n <= travel_rst_n;
     end
 
     // hard bits

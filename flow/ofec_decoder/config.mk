@@ -1,0 +1,76 @@
+# ORFS configuration of the top, ofec_decoder
+
+export OFEC_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export OFEC_FLOW := $(OFEC_ROOT)/flow
+export TOP_FLOW_DIR := $(OFEC_FLOW)/ofec_decoder
+
+export DESIGN_NAME = ofec_decoder
+export DESIGN_NICKNAME = ofec_decoder
+export PLATFORM = asap7
+
+# Sources and constraints
+# The engine comes from its Liberty view, so its own module and the bank wrapper under it
+# are left out. Given as source, the engine's local parameters would not match the view.
+export VERILOG_FILES ?= $(filter-out %/ofec_engine.v %/ofec_bank.v,$(sort $(wildcard $(OFEC_ROOT)/rtl/*.v)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(OFEC_ROOT)/constraints/ofec_decoder.sdc
+
+# Engine views
+ENGINE_VIEWS ?= $(OFEC_ROOT)/build/flow-engine/abstract
+ENGINE_LEF ?= $(ENGINE_VIEWS)/ofec_engine.lef
+ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/ofec_engine_SS.lib
+ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/ofec_engine_FF.lib
+export ADDITIONAL_LEFS = $(ENGINE_LEF)
+export ADDITIONAL_LIBS = $(ENGINE_LIB_SLOW)
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_LIB_FAST)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis
+export SYNTH_SCRIPT = $(OFEC_FLOW)/common/synth.tcl
+export ADDER_MAP_FILE =
+export ABC_AREA = 1
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/column_size.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export COLUMN_DIE_EDGE = 1.08
+export COLUMN_LEFT_MARGIN = 19.98
+export COLUMN_BOTTOM_STRIP = 10.8
+export COLUMN_TOP_STRIP = 8.64
+export COLUMN_CHANNEL = 8.1
+export COLUMN_CLOCK_ROOT_HALF_HEIGHT = 12.0
+
+# Engines and taps
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/engines.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+# Power grid and bumps
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export BUMP_PITCH = 50.0
+export BUMP_PAD = 25.0
+
+# Placement
+# The placer's congestion estimate counts every tile over an engine as overflowed (68% of
+# tiles), while global routing of the placed top uses 1% of the tracks with no overflow.
+# Its routability passes only inflate the strips' cells, so they are off.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/strips.tcl
+export POST_DETAIL_PLACE_TCL = $(OFEC_FLOW)/common/global_connect.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
