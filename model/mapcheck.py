@@ -257,7 +257,12 @@ def main():
     parser.add_argument("--break", dest="broken", choices=sorted(BREAKS),
                         help="break the map so that this check must fail")
     parser.add_argument("--periods", type=int, default=6)
+    parser.add_argument("--list", action="store_true", help="print the names of the checks")
     args = parser.parse_args()
+
+    if args.list:
+        print("\n".join(sorted(BREAKS)))
+        return 0
 
     schedule = Schedule()
     if args.broken:

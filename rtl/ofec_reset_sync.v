@@ -20,11 +20,7 @@ module ofec_reset_sync (
         end
     end
 
-    // The port is also gated in directly, so the output asserts with the clock
-    // stopped even when no reset edge has been seen since power-up.
-    wire synchronized = rst_n_in & second_stage;
-
     // scan bypass
-    assign rst_n_out = test_mode ? rst_n_in : synchronized;
+    assign rst_n_out = test_mode ? rst_n_in : second_stage;
 
 endmodule

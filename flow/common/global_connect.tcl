@@ -1,0 +1,2 @@
+# Supply pins of the buffers that repair added in this stage
+global_connect

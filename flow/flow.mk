@@ -1,0 +1,42 @@
+# Physical flow of the engine, included from the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+ENGINE_WORK ?= $(CURDIR)/build/flow-engine
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/base
+ENGINE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_engine/config.mk WORK_HOME=$(ENGINE_WORK) NUM_CORES=6
+
+# Stages
+.PHONY: engine-synth engine-floorplan engine-global-place engine-place
+engine-synth:
+	$(ENGINE_ORFS) synth
+engine-floorplan:
+	$(ENGINE_ORFS) floorplan
+engine-global-place:
+	$(ENGINE_ORFS) 3_3_place_gp
+engine-place:
+	$(ENGINE_ORFS) place
+
+# Abstract views for the top, one session a corner
+ENGINE_ABSTRACT_SOURCE ?= 3_place
+ENGINE_ABSTRACT_DIR ?= $(ENGINE_WORK)/abstract
+.PHONY: engine-abstract
+engine-abstract:
+	for corner in SS TT FF; do \
+	    $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	        ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb \
+	        ABSTRACT_SPEF=$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).spef ABSTRACT_DIR=$(ENGINE_ABSTRACT_DIR) \
+	        ABSTRACT_PROPAGATED=$(if $(filter 3_%,$(ENGINE_ABSTRACT_SOURCE)),0,1) || exit 1; \
+	done
+
+# Floorplan and scan targets
+ENGINE_CHECK_STAGE ?= 3_place
+.PHONY: engine-check
+engine-check:
+	CHECK_ODB=$(ENGINE_RESULTS)/$(ENGINE_CHECK_STAGE).odb \
+	CHECK_FLOW_MAX_LAYER=$$($(ENGINE_ORFS) --no-print-directory print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Placement gate for CI
+.PHONY: ci-engine-place
+ci-engine-place:
+	scripts/ci_engine_place.sh

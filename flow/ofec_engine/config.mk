@@ -1,0 +1,59 @@
+# ORFS configuration of the hardened engine
+
+export OFEC_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export OFEC_FLOW := $(OFEC_ROOT)/flow
+
+export DESIGN_NAME = ofec_engine
+export DESIGN_NICKNAME = ofec_engine
+export PLATFORM = asap7
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(OFEC_ROOT)/rtl/*.v))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(OFEC_ROOT)/constraints/ofec_engine.sdc
+
+# Banks
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Libraries and corners
+# LVT first gives the flops and the clock tree, and SLVT is left to the few paths that need it.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform maps every flop to DFFHQx4, which has no scan twin, and sets this list with a plain
+# assignment, so the whole list is given here with override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis
+# ABC's area script is the one that maps for delay on this kit, and the stock adder map and the
+# early ABC pass gave slower arithmetic in the decoder.
+export SYNTH_SCRIPT = $(OFEC_FLOW)/common/synth.tcl
+export ADDER_MAP_FILE =
+export ABC_AREA = 1
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export ENGINE_UTILIZATION = 48
+export ENGINE_GROWTH = 1.20
+export ENGINE_ASPECT = 4.5
+export PRE_FLOORPLAN_TCL = $(OFEC_FLOW)/ofec_engine/size.tcl
+export POST_FLOORPLAN_TCL = $(OFEC_FLOW)/ofec_engine/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(OFEC_FLOW)/ofec_engine/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(OFEC_FLOW)/ofec_engine/pdn.tcl
+
+# Placement
+# Cells fill about a quarter of the free core, and a target density of 0.45 keeps the decoder compact
+# around the crossbar without crowding its routes.
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(OFEC_FLOW)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(OFEC_FLOW)/common/global_connect.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

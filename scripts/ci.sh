@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Checks run on every landing; each step logs to build/ci/STEP.log
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+passed=0
+failed=0
+
+record() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        echo "ci: PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "ci: FAIL $name (exit $status), last lines of $logs/$name.log:"
+        tail -n 20 "$logs/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
+step() {
+    local name=$1
+    shift
+    "$@" >"$logs/$name.log" 2>&1
+    record "$name" $?
+}
+
+# Long steps in the background, at most 14 threads in all
+declare -A jobs
+background() {
+    local name=$1
+    shift
+    "$@" >"$logs/$name.log" 2>&1 &
+    jobs[$name]=$!
+}
+
+background engine_place env ENGINE_WORK="$PWD/build/ci-engine" scripts/ci_engine_place.sh
+background bench_top signoff run signoff/ofec_decoder.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-top
+
+# Short steps meanwhile
+step model_test make --no-print-directory model-test
+step map_check make --no-print-directory map-check
+step cases_check make --no-print-directory cases-check
+step unit_test make --no-print-directory unit-test
+step early_top make --no-print-directory early-top TOP_WORK="$PWD/build/ci-top" JOBS=2
+
+background bench_engine signoff run signoff/ofec_engine.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-engine
+
+for name in engine_place bench_top bench_engine; do
+    wait "${jobs[$name]}"
+    record "$name" $?
+done
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,99 @@
+# Sign-off of the top level with six hardened engines
+include = ["signoff/ofec_decoder.limits.toml", "flow/ofec_decoder/bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/flow-top/results/asap7/ofec_decoder/base/1_2_yosys.v"
+odb = "build/flow-top/results/asap7/ofec_decoder/base/6_final.odb"
+gds = "build/flow-top/results/asap7/ofec_decoder/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ofec_decoder.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ofec_decoder.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/ofec_decoder.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/ofec_decoder.sdc"]
+
+# In the scan modes the core reset bypasses its synchronizer and is driven by the tester like a scan input.
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["scan_shift", "scan_capture"]
+input_pct = [0.0, 40.0]
+
+# The kit's bank model ORs a write into the old word, so our overwriting model stands in for it.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "ofec_engine"
+lef = "build/flow-engine/abstract/ofec_engine.lef"
+gds = "build/flow-engine/results/asap7/ofec_engine/base/6_final.gds"
+lib = { slow = "build/flow-engine/abstract/ofec_engine_SS.lib", typical = "build/flow-engine/abstract/ofec_engine_TT.lib", fast = "build/flow-engine/abstract/ofec_engine_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chain stitching through the engines and lockup latches are added in the floorplan and placement steps"
+
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "synthesis"
+reason = "synthesis ties the test enable of every inferred clock gate to test_mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch ends each scan segment where the chain leaves a clock tree"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "trst_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives each reset as a synchronous input"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "trst_n"]
+reason = "each reset asserts without its clock and is released through the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_request*"]
+reason = "the TAP's BIST run request enters the core domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.busy*"]
+reason = "BIST busy enters the TCK domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_control.done*", "u_bist_control.fail*"]
+reason = "the BIST results change only while busy is high, and the TAP reads them once the synchronized busy is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_framing_status.core_request*"]
+reason = "the framing status request toggle enters the ring domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_framing_status.ring_acknowledge*"]
+reason = "the framing status acknowledge toggle returns to the core domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_framing_status.core_hold*"]
+reason = "the framing error snapshot is held while the toggles differ and copied on the synchronized request"
