@@ -7,13 +7,17 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/ofec_decoder/base
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_decoder/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4
 
 # Stages
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-place-repair
 top-synth:
 	$(TOP_ORFS) synth
 top-floorplan:
 	$(TOP_ORFS) floorplan
 top-place:
 	$(TOP_ORFS) place
+
+# The strips' long paths to the engines need the placer's timing repair
+top-place-repair: top-place
+	$(TOP_ORFS) place_repair_timing
 
 # Bump feed points for signoff, written by the grid step
 .PHONY: top-bumps
