@@ -62,7 +62,8 @@ early-top: top-synth
 
 # Every level from a clean checkout, then the sign-off command on each
 signoff:
-	$(MAKE) engine-route engine-final engine-abstract
-	$(MAKE) top-place top-route top-final
+	$(ENGINE_ORFS) finish
+	$(MAKE) engine-abstract ENGINE_ABSTRACT_SOURCE=6_final
+	$(TOP_ORFS) finish
 	signoff run signoff/ofec_engine.toml -j $(JOBS) --out $(BUILD)/signoff/ofec_engine
 	signoff run signoff/ofec_decoder.toml -j $(JOBS) --out $(BUILD)/signoff/ofec_decoder

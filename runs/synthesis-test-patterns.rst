@@ -1,6 +1,6 @@
-==========================================
+============================================
 First synthesis and the TEST_PATTERNS choice
-==========================================
+============================================
 
 The engine was synthesized at the SS corner with the project's synthesis
 script (Yosys, ABC delay script, LVT, RVT and SLVT cells, clock gates on
