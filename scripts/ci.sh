@@ -39,12 +39,12 @@ background() {
 engine_then_top() {
     local engine="$PWD/build/ci-engine"
     ENGINE_WORK="$engine" scripts/ci_engine_place.sh &&
-        make --no-print-directory engine-abstract ENGINE_WORK="$engine" &&
+        make --no-print-directory engine-abstract ENGINE_WORK="$engine" ENGINE_ABSTRACT_SOURCE=3_3_place_gp &&
         make --no-print-directory early-top TOP_WORK="$PWD/build/ci-top" ENGINE_VIEWS="$engine/abstract" JOBS=4
 }
 
 background layout engine_then_top
-background bench_top signoff run signoff/ofec_decoder.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-top
+background bench_top signoff run signoff/ofec_decoder.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-top
 
 # Short steps meanwhile
 step model_test make --no-print-directory model-test
@@ -52,7 +52,7 @@ step map_check make --no-print-directory map-check
 step cases_check make --no-print-directory cases-check
 step unit_test make --no-print-directory unit-test
 
-background bench_engine signoff run signoff/ofec_engine.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-engine
+background bench_engine signoff run signoff/ofec_engine.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-engine
 
 for name in layout bench_top bench_engine; do
     wait "${jobs[$name]}"
