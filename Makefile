@@ -57,8 +57,10 @@ mutants:
 	signoff run signoff/ofec_engine.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/mutants-engine
 
 # Constraints of the top on its synthesized netlist
+ENGINE_BUILD ?= build/flow-engine
+
 early-top: top-synth
-	signoff run signoff/ofec_decoder.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(BUILD)/signoff/early-top
+	signoff run signoff/ofec_decoder.toml -D engine_build=$(ENGINE_BUILD) --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(BUILD)/signoff/early-top
 
 # Every level from a clean checkout, then the sign-off command on each
 signoff:

@@ -40,7 +40,7 @@ engine_then_top() {
     local engine="$PWD/build/ci-engine"
     ENGINE_WORK="$engine" scripts/ci_engine_place.sh &&
         make --no-print-directory engine-abstract ENGINE_WORK="$engine" ENGINE_ABSTRACT_SOURCE=3_3_place_gp &&
-        make --no-print-directory early-top TOP_WORK="$PWD/build/ci-top" ENGINE_VIEWS="$engine/abstract" JOBS=4
+        make --no-print-directory early-top TOP_WORK="$PWD/build/ci-top" ENGINE_VIEWS="$engine/abstract" ENGINE_BUILD=build/ci-engine JOBS=4
 }
 
 background layout engine_then_top

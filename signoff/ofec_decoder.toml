@@ -2,6 +2,10 @@
 include = ["signoff/ofec_decoder.limits.toml", "flow/ofec_decoder/bumps.toml"]
 design = "design.json"
 
+# The engine's build; CI points it at its own with -D engine_build=...
+[vars]
+engine_build = "build/flow-engine"
+
 [files]
 synth = "build/flow-top/results/asap7/ofec_decoder/base/1_2_yosys.v"
 odb = "build/flow-top/results/asap7/ofec_decoder/base/6_final.odb"
@@ -36,9 +40,9 @@ model = ["sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "ofec_engine"
-lef = "build/flow-engine/abstract/ofec_engine.lef"
-gds = "build/flow-engine/results/asap7/ofec_engine/base/6_final.gds"
-lib = { slow = "build/flow-engine/abstract/ofec_engine_SS.lib", typical = "build/flow-engine/abstract/ofec_engine_TT.lib", fast = "build/flow-engine/abstract/ofec_engine_FF.lib" }
+lef = "$engine_build/abstract/ofec_engine.lef"
+gds = "$engine_build/results/asap7/ofec_engine/base/6_final.gds"
+lib = { slow = "$engine_build/abstract/ofec_engine_SS.lib", typical = "$engine_build/abstract/ofec_engine_TT.lib", fast = "$engine_build/abstract/ofec_engine_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
