@@ -444,13 +444,16 @@ and hold cells are in. Taps (one 0.03 um² cell per 25 um of row) add under
 ``A = (1.2 × synthesized cell area + 8,427 um²) / 0.476``
 
 with width ``sqrt(4.5 A)``. The planned core of 330 by 74 um (24,420 um²)
-holds 2,660 um² of synthesized cells, and the banks alone take 34.5% of it.
-If the first synthesis gives 3,500 um², for example, the core grows to
-26,530 um², about 345 by 77 um. The die adds a margin of a few um around
-the core (about 340 by 76 um for the planned core).
+held 2,660 um² of synthesized cells, and the banks alone took 34.5% of it.
+The first synthesis with 8 test patterns gave 4,099 um², or 4,510 um² once
+every flop is counted as the scan flop that replaces it and the 16 lockup
+latches are added. The floorplan script then sets a core of 362.1 by 81.0 um
+(29,331 um², 4.47:1), in which the banks take 28.7%, and a die of 364.3 by
+82.1 um.
 
 The banks stand upright in six mirrored pairs along the bottom edge. The two
-banks of a pair face their pin edges across a collar channel of 10 um, which
+banks of a pair face their pin edges across a collar channel (26.9 um in the
+first placement, at least 10 um), which
 holds both banks' collar registers (138 per bank), the BIST input muxes and
 the hold buffers. That is about 100 um² of cells in a 420 um² channel, and its
 480 vertical tracks on M3 and M5 carry the pair's 276 nets to the logic
@@ -468,10 +471,11 @@ supply pins.
 Column
 ------
 
-The top is about 360 um wide: the engine's 340 um plus a 20 um margin on the
-left for the top's ring, scan and BIST nets and its left-edge pins. It is
-about 545 um tall: six engines of 76 um, five channels of 10 um and two
-strips of about 20 um. The strips' height is set by the routing from the port
+The top is the engine's width plus a 20 um margin on the left for the top's
+ring, scan and BIST nets and its left-edge pins, and the height of six
+engines, five channels of at most 10 um and two strips. With the first
+placed engine that is a die of 402.7 by 574.0 um, with channels of 8.1 um, a
+bottom strip of 10.8 um and a top strip of 8.6 um. The strips' height is set by the routing from the port
 pins to the engine pins and by the clock branches, not by cell area, since
 the top's logic needs only a few hundred um². The bottom strip holds the
 input stage, the TAP, the BIST controller, the ring head and the reset
@@ -495,8 +499,8 @@ engine's current sideways from the bumps.
 
 The top adds M7 straps that land on the engines' M6 pins, and M8 and M9
 straps, fed from one bump array of 50 um pitch on M9 with VDD and VSS
-alternating. Over the column that is 7 by 11 bumps, 39 of one rail and 38 of
-the other, and no spot is more than about 50 um from a bump of its own rail.
+alternating. Over the first placed column that is 8 by 11 bumps, 44 of each
+rail, and no spot is more than about 50 um from a bump of its own rail.
 Only these bumps are given to sign-off, each as points on the M9 straps under
 its pad. The straps are sized to keep the top's drop within 1.8%.
 
