@@ -448,6 +448,12 @@ dm_ready            0     0     0     0     0     1     1
 ==================  ====  ====  ====  ====  ====  ====  ====
 
 With ``dm_valid`` high after edge 5, the first word is taken at edge 6. A
+reset pulse shorter than one clock period still resets the whole core
+domain, because the synchronizer's flops clear asynchronously. Counting the
+first edge after such a pulse as edge 1, ``dm_ready`` may still be high after
+edge 1 and ``fr_valid`` may carry old words up to edge 3, since the output
+stage takes its reset two registers later; ``dm_ready`` is low after edges 2
+to 4 and high after edge 5. A
 word whose handshake completes at the first edge with ``core_rst_n`` low is
 dropped with the blocks in flight.
 

@@ -141,9 +141,14 @@ module ofec_decoder_tb;
     forever #(half_period) core_clk = ~core_clk;
   end
 
+  // The clean run slows the ring clock by 0.3%. With an exact ratio of ten
+  // core periods, every status snapshot would sample the core domain at the
+  // same phase.
+  realtime ring_half_period = 5.0;
+
   initial begin
     #3.31;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(ring_half_period) ring_clk = ~ring_clk;
   end
 
   // TCK parks low while stopped and keeps its phase when it restarts.
@@ -439,6 +444,7 @@ module ofec_decoder_tb;
   //--------------------------------------------------------------------------
 
   longint core_cycle = 0;
+  bit comparing = 1'b1;
   int check_index = 0;
   int words_out = 0;
   int core_reset_edges = 0;
@@ -497,7 +503,7 @@ module ofec_decoder_tb;
     end
 
     // Framer words against the expected file
-    if (checking && fr_valid) begin
+    if (checking && comparing && fr_valid) begin
       got = {fr_sob, fr_bits, fr_count_valid, fr_count};
       if (check_index >= expected_size())
         fail($sformatf("segment %0d: framer word %0d is beyond the %0d expected words, got %s",
@@ -520,7 +526,7 @@ module ofec_decoder_tb;
       end
       check_index++;
       words_out++;
-    end else if (checking && (fr_sob || fr_count_valid || fr_count != 17'd0)) begin
+    end else if (checking && !fr_valid && (fr_sob || fr_count_valid || fr_count != 17'd0)) begin
       fail("fr_sob, fr_count_valid or fr_count is nonzero without fr_valid");
     end
   end
@@ -883,6 +889,22 @@ module ofec_decoder_tb;
     previous = result[0];
   endtask
 
+  // Run request set, then TRST just after the next core clock edge, so that
+  // the core side samples the request high only once
+  task automatic tap_bist_abort_at_start();
+    logic sample;
+    tap_ir(IR_BIST_CTRL);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b1, 1'b1, sample);
+    tap_move(1'b1);
+    @(negedge tck);
+    tms = 1'b1;
+    @(posedge core_clk);
+    #(0.3 * period_ns) trst_n = 1'b0;
+  endtask
+
   task automatic tap_stop_clock();
     tck_running = 1'b0;
     wait (tck == 1'b0);
@@ -1156,6 +1178,16 @@ module ofec_decoder_tb;
         fail("the clean case expects flips");
     run_traffic("", 0);
     ring_check_counts(1'b1);
+
+    // Status after a clean channel. Reading each register 16 times in a row
+    // spans more than one sweep of the snapshot phase.
+    for (int hop = 0; hop <= 6; hop++)
+      for (int address = 3; address <= 6; address++)
+        if (hop > 0 || address == 3) begin
+          repeat (16)
+            ring_queue_read(hop, address, 8'h00, "status after a clean channel");
+          ring_check_queue();
+        end
   endtask
 
   task automatic run_framing();
@@ -1209,6 +1241,30 @@ module ofec_decoder_tb;
       ring_expect(e + 1, 1, enable[e], "engine control after core reset");
     finish_traffic();
     ring_check_counts(1'b0);
+
+    // The pipeline still holds the rest of segment 1, so its output is not
+    // compared while segment 0 pushes it out.
+    comparing = 1'b0;
+    start_segment(0);
+    wait_fed(4 * WORDS_PER_BLOCK + 211);
+
+    // Reset pulse that no clock edge samples, with every engine draining.
+    // Counting the first edge after it as edge 1, the internal reset is
+    // asserted after edge 1, so dm_ready is low after edges 2 to 4.
+    @(posedge core_clk);
+    #(0.3 * period_ns) core_rst_n = 1'b0;
+    #(0.4 * period_ns) core_rst_n = 1'b1;
+    @(posedge core_clk);
+    for (int edge_number = 2; edge_number <= 5; edge_number++) begin
+      @(posedge core_clk);
+      #(0.5 * period_ns);
+      if (dm_ready !== (edge_number == 5))
+        fail($sformatf("dm_ready is %0b after edge %0d of a short core reset", dm_ready, edge_number));
+      if (edge_number == 2)
+        start_segment(1);
+    end
+    comparing = 1'b1;
+    finish_traffic();
   endtask
 
   task automatic run_ring_reset();
@@ -1498,6 +1554,7 @@ module ofec_decoder_tb;
     logic previous;
     realtime first_busy;
     int polls;
+    int waited;
 
     load_case("tests/cases/bist_abort", 1'b0);
     stall_mode = 1;
@@ -1537,11 +1594,42 @@ module ofec_decoder_tb;
     if (status[2:0] !== 3'b000)
       fail($sformatf("BIST: status %05h after a pass aborted by TRST", status));
 
+    // Pass aborted at its start, with every engine stepping and engine 0
+    // draining
+    wait_fed(4 * WORDS_PER_BLOCK);
+    stall_mode = 0;
+    wait_core(100);
+    tap_bist_abort_at_start();
+
+    // The pass still starts, and ends cleared like any other
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(0.5 * period_ns);
+      waited++;
+      if (waited > 8)
+        fail("BIST: dm_ready did not fall for a pass aborted at its start");
+    end while (dm_ready);
+    start_segment(0);
+    stall_mode = 1;
+    wait_ready("after a pass aborted at its start");
+    #60.0;
+    @(posedge tck);
+    #3.1 trst_n = 1'b1;
+
+    tap_after_trst();
+    tap_ir(IR_BIST_STATUS);
+    tap_bist_status(status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("BIST: status %05h after a pass aborted at its start", status));
+
     finish_traffic();
   endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "clean")
+      ring_half_period = 5.015;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (random_state == 0)
