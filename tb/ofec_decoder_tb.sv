@@ -1020,7 +1020,8 @@ module ofec_decoder_tb;
   endtask
 
   // Register 4 is read again because the three bytes of a count are
-  // separate reads. Engine 5 reports only its own share of the last total.
+  // separate reads. Engine 5 holds the running total that it sent with the
+  // last block, which is the framer's count of that block.
   task automatic ring_check_counts(bit all_zero);
     logic [7:0] returned[$];
     logic [34:0] last;
@@ -1047,9 +1048,55 @@ module ofec_decoder_tb;
         fail($sformatf("ring: engine %0d flip count bytes %02h %02h %02h %02h", hop - 1, low, middle, high, again));
       if (all_zero && count != 17'd0)
         fail($sformatf("ring: engine %0d reports %0d flips in a clean channel", hop - 1, count));
-      if (hop == 6 && count > last[16:0])
+      if (hop == 6 && count !== last[16:0])
         fail($sformatf("ring: engine 5 reports %0d flips, the last block's total is %0d", count, last[16:0]));
     end
+  endtask
+
+  // Every codeword of block 0 carries two values of -1 among values of +5,
+  // and every later block is all +5. Engine 0 corrects both values of each
+  // codeword with a reliability of 7, so it sends block 0 on with a count of
+  // 256, and no later engine finds anything to change.
+  localparam logic [16:0] MARKED_FLIPS = 17'd256;
+
+  function automatic logic [96:0] marked_word(int position);
+    logic [95:0] values;
+    int word;
+    int codeword;
+    int position_a;
+    int position_b;
+    word = position % WORDS_PER_BLOCK;
+    for (int lane = 0; lane < 16; lane++)
+      values[6 * lane +: 6] = 6'd5;
+    if (position < WORDS_PER_BLOCK) begin
+      codeword = word / 8;
+      position_a = 1 + (5 * codeword) % 127;
+      position_b = 1 + (5 * codeword + 64) % 127;
+      if (position_a / 16 == word % 8)
+        values[6 * (position_a % 16) +: 6] = 6'h3F;
+      if (position_b / 16 == word % 8)
+        values[6 * (position_b % 16) +: 6] = 6'h3F;
+    end
+    return {word == 0, values};
+  endfunction
+
+  task automatic feed_marked(int words);
+    while (input_0.size() < words)
+      input_0.push_back(marked_word(input_0.size()));
+    wait_fed(words);
+  endtask
+
+  // Only the engine that last drained block 0 holds its count
+  task automatic ring_check_marked(int engine);
+    logic [16:0] count;
+    #200.0;
+    for (int hop = 1; hop <= 6; hop++) begin
+      count = (hop - 1 == engine) ? MARKED_FLIPS : 17'd0;
+      ring_queue_read(hop, 4, count[7:0], "flip count bits 7:0 after a marked block");
+      ring_queue_read(hop, 5, count[15:8], "flip count bits 15:8 after a marked block");
+      ring_queue_read(hop, 6, {7'd0, count[16]}, "flip count bit 16 after a marked block");
+    end
+    ring_check_queue();
   endtask
 
   task automatic ring_check_framing(int want);
@@ -1441,6 +1488,15 @@ module ofec_decoder_tb;
       ring_queue(header, 8'h69 + 8'(i), 8'h69 + 8'(i), 1'b1, "served packet's data");
     end
     ring_check_queue();
+
+    // Flip counts of a marked block. Block 0 leaves engine 0 while block 3
+    // enters and engine 1 while block 6 enters, and 64 more words cover the
+    // drain pipeline.
+    start_segment(0);
+    feed_marked(4 * WORDS_PER_BLOCK + 64);
+    ring_check_marked(0);
+    feed_marked(7 * WORDS_PER_BLOCK + 64);
+    ring_check_marked(1);
   endtask
 
   task automatic run_tap();
