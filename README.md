@@ -26,8 +26,9 @@ routing, GDS and the full `signoff run` come next.
 |---|---|---|---|
 | throughput of the sustained workload | 16,000 Mb/s | 16,000 Mb/s | bench `test=workload` |
 | testbench, 12 runs against the model | all pass | 12 of 12 pass, both levels | `make bench`, `make bench-engine` |
-| mutants caught, top (all / control) | 26 of 30, 14 of 20 | bars met, 5 survivors | `make mutants` |
-| mutants caught, engine (all / control) | 26 of 30, 14 of 20 | bars met, 5 survivors | `make mutants` |
+| mutants caught, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | `make mutants` |
+| mutants caught, engine (all / control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make mutants` |
+| line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% / 99.3%, 99.6% | `signoff --only coverage` |
 | engine cells | about 24,000 (estimate) | 32,459 with 8 test patterns | `syn-e8` |
 | top's own cells | about 2,500 (estimate) | 2,375 | `syn-t1` |
 | engine setup slack, placed, SS with OCV | within 5% of 1.0 ns | +107 ps | `place-e8` |
@@ -52,7 +53,9 @@ Open:
   not interoperable (design review S1).
 - The engine is 35% over its estimated size; the record in `runs/` gives the
   cause.
-- Ten mutants survive (five a level); better tests are in progress.
+- Six mutants survive, three a level; `runs/mutants.rst` says why no port
+  shows them. One needs a failing bank, which only the final-netlist BIST
+  simulation can inject.
 - The outer banks' collar registers drift away from their banks in placement.
 - The top's worst placed path (-4.2 ps) runs from the BIST controller through
   engine 5's BIST result.
