@@ -6,8 +6,8 @@ The engine was synthesized at the SS corner with the project's synthesis
 script (Yosys, ABC delay script, LVT, RVT and SLVT cells, clock gates on
 register enables, flops without a scan twin left out), first with the
 planned 16 test patterns (run ``syn-e16``) and then with 8 (run ``syn-e8``).
-Both runs used the RTL of this commit's parent, with only the parameter
-changed.
+The run with 8 patterns used the RTL of commit ``a289128`` (it set the
+parameter); the one with 16 used the RTL shortly before commit ``11c0e91``.
 
 ==========  ========  ======  =====  ===========  ===========  =====================
 run         patterns  cells   flops  cell area    macro area   post-FEC BER at 2.0e-2

@@ -39,7 +39,10 @@ routing, GDS and the full `signoff run` come next.
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 | every mode at SS and FF, skew, IR drop, hold buffers, scan | see the limits | not run yet | |
 
-Figures come from commit `COMMIT` and the runs named in `runs/runs.rst`.
+The bench, mutant and coverage figures come from commit `baca718`. The
+synthesis and placement figures come from the runs in `runs/runs.rst`, made
+with the RTL of commit `1a80601`, which is the RTL of `baca718` too; the BER
+figures come from the model of `a289128`.
 
 Closed: specification, interface and review documents; bit-exact model with
 memory-map enumeration; full RTL of both levels; testbench with mutants in CI;
