@@ -92,7 +92,7 @@ numpy if they are missing and fails if any other tool is absent.
 
 | command | what it does |
 |---|---|
-| `make test` | everything CI runs (the test command; about 25 minutes on 15 cores) |
+| `make test` | everything CI runs (the test command; about 21 minutes on 15 cores) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the top-level testbench through `signoff run --only lock,design,bench` |
 | `make mutants` | testbench and mutants at both levels |
