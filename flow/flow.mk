@@ -6,7 +6,7 @@ ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/base
 ENGINE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_engine/config.mk WORK_HOME=$(ENGINE_WORK) NUM_CORES=6
 
 # Stages
-.PHONY: engine-synth engine-floorplan engine-global-place engine-place
+.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-global-route engine-route engine-final
 engine-synth:
 	$(ENGINE_ORFS) synth
 engine-floorplan:
@@ -15,6 +15,14 @@ engine-global-place:
 	$(ENGINE_ORFS) 3_3_place_gp
 engine-place:
 	$(ENGINE_ORFS) place
+engine-cts:
+	$(ENGINE_ORFS) cts
+engine-global-route:
+	$(ENGINE_ORFS) grt
+engine-route:
+	$(ENGINE_ORFS) route
+engine-final:
+	$(ENGINE_ORFS) finish
 
 # Abstract views for the top, one session a corner
 ENGINE_ABSTRACT_SOURCE ?= 3_place

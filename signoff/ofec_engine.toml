@@ -2,10 +2,14 @@
 include = "signoff/ofec_engine.limits.toml"
 design = "designs/ofec_engine.json"
 
+# Another build of the engine is judged with -D results=FOLDER.
+[vars]
+results = "build/flow-engine/results/asap7/ofec_engine/base"
+
 [files]
-synth = "build/flow-engine/results/asap7/ofec_engine/base/1_2_yosys.v"
-odb = "build/flow-engine/results/asap7/ofec_engine/base/6_final.odb"
-gds = "build/flow-engine/results/asap7/ofec_engine/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
