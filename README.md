@@ -19,8 +19,10 @@ and the bump array with VDD (red) and VSS (blue) alternating.
 ## Status
 
 This is a trial netlist: the full design at full size, tested against the
-reference model and placed at both levels. Nothing is signed off. Clock trees,
-routing, GDS and the full `signoff run` come next.
+reference model and placed at both levels. Nothing is signed off. The
+engine's clock tree and global route have run once (`route-e8`: -99 ps at SS
+after repair, no overflow); detailed routing, GDS, the top's tree and the full
+`signoff run` come next.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -62,8 +64,11 @@ Open:
 - The outer banks' collar registers drift away from their banks in placement.
 - The top's worst placed path (-4.2 ps) runs from the BIST controller through
   engine 5's BIST result.
-- Not built yet: clock trees, routing, GDS, the top's scan stitching, flat
-  timing, IR drop, and the project's own scripts of sign-off.
+- The engine after its clock tree and global route misses setup by 99 ps at
+  one clock gate's enable and needed 7,922 hold buffers, mostly on scan-in
+  pins (`runs/engine-route-first.rst`).
+- Not built yet: detailed routing and GDS, the top's clock tree and scan
+  stitching, flat timing, IR drop, and the project's own scripts of sign-off.
 
 ## Layout of the repository
 
