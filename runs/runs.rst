@@ -17,7 +17,7 @@ syn-e8    ofec_engine   synthesis     n/a     n/a     n/a            n/a        
 place-e8  ofec_engine   placement     +107    0       not run        0 (trial)  not run  core 362.1 x 81.0 um, 44.6%     1a80601
 syn-t1    ofec_decoder  synthesis     n/a     n/a     n/a            n/a        n/a      2,375 cells, 355 um2 own logic  1a80601
 place-t1  ofec_decoder  placement     -4.2    -26.6   not run        0 (trial)  not run  die 402.7 x 574.0 um            1a80601
-route-e8  ofec_engine   global route  -99     -99     hold repaired  0          not run  7,922 hold buffers added        50fad8f
+route-e8  ofec_engine   GDS           -94     -200    -6.2 (FF)      0          0        47.85%, 10.5% hold buffers      50fad8f
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (*) The run used the RTL in the working tree shortly before commit

@@ -20,9 +20,9 @@ and the bump array with VDD (red) and VSS (blue) alternating.
 
 This is a trial netlist: the full design at full size, tested against the
 reference model and placed at both levels. Nothing is signed off. The
-engine's clock tree and global route have run once (`route-e8`: -99 ps at SS
-after repair, no overflow); detailed routing, GDS, the top's tree and the full
-`signoff run` come next.
+engine has been routed to GDS once (`route-e8`: 0 router violations, -94 ps
+at SS, SIGNOFF FAIL on slack, clocks, electrical, IR drop and gatesim); the
+top's tree and routing come next.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,11 +64,11 @@ Open:
 - The outer banks' collar registers drift away from their banks in placement.
 - The top's worst placed path (-4.2 ps) runs from the BIST controller through
   engine 5's BIST result.
-- The engine after its clock tree and global route misses setup by 99 ps at
-  one clock gate's enable and needed 7,922 hold buffers, mostly on scan-in
-  pins (`runs/engine-route-first.rst`).
-- Not built yet: detailed routing and GDS, the top's clock tree and scan
-  stitching, flat timing, IR drop, and the project's own scripts of sign-off.
+- The routed engine fails sign-off: its clock tree skews the flops by
+  161.5 ps, setup misses by 94 ps at one clock gate, IR drop is 1.07%, and
+  gate-level runs from random starts fail (`runs/engine-route-first.rst`).
+- Not built yet: the top's clock tree, scan stitching and routing, flat
+  timing, and the project's own scripts of sign-off.
 
 ## Layout of the repository
 
