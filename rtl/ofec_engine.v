@@ -56,12 +56,14 @@ module ofec_engine #(
         step <= win_in_valid & core_rst_n & ~bist_start;
     end
 
+    // The word registers load in every cycle and only a step reads them, so
+    // the valid port drives no clock-gate enable: a gate's enable must settle
+    // ahead of its early clock, which an input with 60% of the period outside
+    // the engine does not leave.
     always @(posedge core_clk) begin
-        if (win_in_valid) begin
-            in_sob <= win_in_sob;
-            in_data <= win_in_data;
-            in_count <= win_in_count;
-        end
+        in_sob <= win_in_sob;
+        in_data <= win_in_data;
+        in_count <= win_in_count;
     end
 
     // Schedule

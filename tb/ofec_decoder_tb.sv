@@ -164,8 +164,12 @@ module ofec_decoder_tb;
   end
 
   // Resets fall just after time zero, so that the asynchronous ones act on an
-  // edge even while no clock runs.
+  // edge even while no clock runs. They start high, since a netlist run fills
+  // every variable without an initial value at random.
   initial begin
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    trst_n = 1'b1;
     #0.2;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -552,7 +556,9 @@ module ofec_decoder_tb;
     end
     if (ring_in_valid)
       ring_sent_cycle.push_back(ring_cycle);
-    if (ring_out_valid) begin
+
+    // Bytes count only once the ring reset has acted
+    if (ring_out_valid && ring_rst_n) begin
       ring_received.push_back(ring_out_data);
       ring_received_cycle.push_back(ring_cycle);
     end
@@ -765,11 +771,6 @@ module ofec_decoder_tb;
       tap_state <= tap_next(tap_state, tms);
   end
 
-  always @(posedge tck) begin
-    if (trst_n && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
-      fail("tdo is not 0 outside Shift-IR and Shift-DR");
-  end
-
   task automatic tap_step(logic mode, logic data, output logic sample);
     @(negedge tck);
     tms = mode;
@@ -799,6 +800,15 @@ module ofec_decoder_tb;
       edges_after_trst <= 0;
     else
       edges_after_trst <= edges_after_trst + 1;
+  end
+
+  // tdo is judged from the second rising edge after TRST. A TAP whose reset
+  // was already low at time zero has seen no reset edge in simulation, and
+  // its registers take the reset at the first TCK edge.
+  always @(posedge tck) begin
+    if (trst_n && edges_after_trst >= 1 && tap_state != SHIFT_DR && tap_state != SHIFT_IR
+        && tdo !== 1'b0)
+      fail("tdo is not 0 outside Shift-IR and Shift-DR");
   end
 
   task automatic tap_after_trst();
