@@ -3,7 +3,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 ENGINE_WORK ?= $(CURDIR)/build/flow-engine
 ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/base
-ENGINE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_engine/config.mk WORK_HOME=$(ENGINE_WORK) NUM_CORES=6
+# Results repeat exactly only at a fixed thread count
+ENGINE_CORES ?= 8
+ENGINE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_engine/config.mk WORK_HOME=$(ENGINE_WORK) NUM_CORES=$(ENGINE_CORES)
 
 # Stages
 .PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-global-route engine-route engine-final

@@ -64,6 +64,11 @@ export POST_CTS_TCL = $(OFEC_FLOW)/ofec_engine/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# Slew and capacitance are repaired with a margin, since routed nets run longer than the estimates
+# (the first route left 431 pins over the 320 ps slew limit at SS).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

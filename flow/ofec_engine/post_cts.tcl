@@ -1,6 +1,15 @@
-# Banks onto the built tree, then port budgets and repair
+# Banks onto the built tree, branches balanced, then port budgets and repair
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_driver {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
 
 # The clock port at the root of a net, traced up through buffers only, so that gated branches are
 # never chosen.
@@ -9,10 +18,7 @@ proc clock_root {net} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
+        set driver [clock_driver $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
         set net [[$driver findITerm A] getNet]
         if {$net eq "NULL"} { return "" }
@@ -20,48 +26,114 @@ proc clock_root {net} {
     return ""
 }
 
-# Clock gates' leaves
-# The banks hang on the leaves that clock the gates, which run a little ahead of the gated collar
-# registers around each bank. The leaves of the free flops run later and would break the banks'
-# 50 ps input hold.
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[string match ICG* [$master getName]]} {
-            incr sinks
-        }
+# The clock gate above a register, or "" for a free register
+proc clock_gate {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
     }
-    if {$driver eq "" || !$sinks || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set root [clock_root $net]
-    if {$root eq ""} continue
-    dict lappend leaves $root [list $net {*}[$driver getLocation]]
+    return ""
 }
 
-# Each bank joins the nearest leaf of the tree that its own clock net came from.
+proc arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "INF" || $value eq "-INF"} { return "" }
+    return $value
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Arrivals at the slow corner, with the banks still off the tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Nets of the free core clock tree, each driven by a buffer on the ungated path
+set ::free_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {[clock_gate $net] ne "" || [clock_root $net] ne "core_clk"} continue
+    lappend ::free_nets [list $net {*}[$driver getLocation] [$driver getName]]
+}
+
+# The free net whose driver, plus an estimate of the wire to the point, comes closest to an arrival
+proc nearest_arrival {x y needed} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    foreach candidate $::free_nets {
+        lassign $candidate net net_x net_y driver
+        set driver_arrival [arrival [get_pins $driver/Y]]
+        if {$driver_arrival eq ""} continue
+        set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+        set miss [expr {abs($driver_arrival + $::clock_wire_delay * $distance - $needed)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $net
+            set best_miss $miss
+        }
+    }
+    return [list $best $best_miss]
+}
+
+# Wire delay from a clock buffer, in ps a micron, from the spread of the gates' clock inputs on
+# shared leaves after the tree step
+set ::clock_wire_delay 2.0
+
+# Gated branches
+# Pins move through the timer's own network commands, since the estimator stops with an
+# inconsistent parasitics state (EST-0104) after changes made in the database alone.
+source $::env(OFEC_FLOW)/ofec_engine/clock_balance.tcl
+
+# Banks
+# Each bank's clock arrives ahead of the collar registers around it, which keeps the bank's 50 ps
+# input hold without delay cells on its pins. The lead is taken from the free flops' median.
+set free_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+    set value [arrival $pin]
+    if {$value ne ""} { lappend free_arrivals $value }
+}
+set bank_pins [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name==fakeram_256x64"] -filter "lib_pin_name==clk"] {
+    dict set bank_pins [sta::sta_to_db_pin $pin] $pin
+}
+# A buffer beside the chosen net's driver takes the wire to the bank, so the bank's pin and wire
+# never load the tree above the collars.
+set bank_lead 60.0
+set bank_buffer BUFx12f_ASAP7_75t_L
+set bank_buffer_delay 20.0
+set bank_arrival [expr {[median $free_arrivals] - $bank_lead - $bank_buffer_delay}]
+set bank_drivers {}
 foreach entry $::bank_clock_pins {
     lassign $entry pin original
-    set root [clock_root $original]
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach leaf [dict get $leaves $root] {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $pin connect $best
-    puts [format "Bank %s clocked from %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    lassign [nearest_arrival $x $y $bank_arrival] net miss
+    connect_pin [get_nets [$net getName]] [dict get $bank_pins $pin]
+    lappend bank_drivers [list $pin [clock_driver $net]]
+    puts [format "Bank %s clocked from %s through a buffer, %.1f ps from the bank target" \
+        [[$pin getInst] getName] [$net getName] $miss]
+}
+
+# The buffers go in after a fresh estimate, since a buffer inserted right after the pins joined
+# stopped the estimator with EST-0104 as well.
+estimate_parasitics -placement
+set bank_index 0
+foreach entry $bank_drivers {
+    lassign $entry pin driver
+    lassign [$driver getLocation] driver_x driver_y
+    insert_buffer -buffer_cell $bank_buffer -load_pins [dict get $bank_pins $pin] \
+        -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+        -buffer_name clock_bank_$bank_index -net_name clock_bank_net_$bank_index
+    [$pin getNet] setSigType CLOCK
+    incr bank_index
 }
 
 # Port budgets from the built tree

@@ -1,0 +1,68 @@
+# Gated branches balanced against the free flops
+
+# The tree builder balances the clock gates' inputs coarsely. A gate that joins a leaf far from the
+# leaf's other sinks runs up to 120 ps late, and gates next to the root run up to 60 ps early, while
+# the registers inside each gated branch agree within 15 ps. Each late gate is moved to the free net
+# whose arrival fits best, and each early gate gets delay buffers on its clock input, until every
+# branch's mean arrival at the slow corner lies within a tolerance of the free flops' median.
+# Sourced from post_cts.tcl, whose procedures and free net list it uses.
+
+set balance_tolerance 12.0
+set balance_step 18.0
+set balance_buffer BUFx2_ASAP7_75t_L
+
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+
+    # Arrivals of each gated branch and of the free flops
+    set branches [dict create]
+    set free {}
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set value [arrival $pin]
+        if {$value eq ""} continue
+        set gate [clock_gate [$iterm getNet]]
+        if {$gate eq ""} {
+            lappend free $value
+        } else {
+            dict lappend branches [$gate getName] $value
+        }
+    }
+    set target [median $free]
+
+    set moved 0
+    set delayed 0
+    dict for {name values} $branches {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set error [expr {$mean - $target}]
+        if {abs($error) <= $balance_tolerance} continue
+        set gate [$block findInst $name]
+        set clock_input [$gate findITerm CLK]
+        lassign [$gate getLocation] gate_x gate_y
+        if {$error > 0} {
+            # Late: onto the free net that gives the arrival the branch needs at the gate
+            set needed [expr {[arrival [get_pins $name/CLK]] - $error}]
+            lassign [nearest_arrival $gate_x $gate_y $needed] net miss
+            if {$net ne "" && $net ne [$clock_input getNet] && $miss < $error - $balance_tolerance} {
+                disconnect_pin [get_nets [[$clock_input getNet] getName]] [get_pins $name/CLK]
+                connect_pin [get_nets [$net getName]] [get_pins $name/CLK]
+                incr moved
+            }
+        } else {
+            # Early: delay buffers ahead of the gate's clock input
+            set count [expr {max(1, int(round(-$error / $balance_step)))}]
+            for {set index 0} {$index < $count} {incr index} {
+                set suffix "${name}_${round}_${index}"
+                insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/CLK] \
+                    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+                    -buffer_name clock_balance_$suffix -net_name clock_balance_net_$suffix
+                [$clock_input getNet] setSigType CLOCK
+                incr delayed
+            }
+        }
+    }
+    puts [format "Clock balance round %d: free flops' median %.1f ps, %d gates moved, %d delay buffers" \
+        $round $target $moved $delayed]
+    if {$moved == 0 && $delayed == 0} break
+}
