@@ -75,12 +75,20 @@ source /opt/signoff/sdc.tcl
 # Every engine port is registered at the edge, and the top leaves 60% of the period outside it.
 set core_budget [expr {0.6 * $core_period}]
 set core_inputs [get_ports {win_in_* core_rst_n bist_start scan_en test_mode scan_in*}]
-set core_outputs [get_ports {win_out_* bist_done bist_fail* scan_out*}]
+set core_outputs [get_ports {win_out_* bist_done bist_fail*}]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_input_delay {*}$core_outside -max $core_budget $core_inputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 set_output_delay {*}$core_outside -max $core_budget $core_outputs
+
+# Each scan output leaves a lockup latch that opens on the falling edge, half a period after the
+# other outputs launch, so it leaves 40% of the period outside: the channel wire and the next
+# engine's scan input path.
+set scan_budget [expr {0.4 * $core_period}]
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 
 if {$mode eq "flow"} {
     # The flow leaves scan_en and test_mode free so that shift paths get hold repair. Both change only

@@ -355,7 +355,11 @@ Every engine port is registered at the engine's edge. The engines abut
 through channels, and the top gives each engine port 60% of the period
 outside it, which leaves 400 ps inside. Of the 600 ps outside, the
 neighbour's register and the channel wire take 20% of the period each, and
-20% is margin.
+20% is margin. The scan outputs are the exception. Each leaves a lockup
+latch that opens on the falling edge, half a period after the other outputs
+launch, so the engine keeps 60% of the period for them and leaves 40%
+outside, which the channel wire and the next engine's scan input path
+share.
 
 =================  =====  =======  ==========================================
 port               dir    width    meaning

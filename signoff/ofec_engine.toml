@@ -29,9 +29,17 @@ sdc = ["constraints/ofec_engine.sdc"]
 
 # Every engine port is registered at the edge, and the top leaves 60% of the period outside it.
 [[timing.port]]
-name = ["*"]
+name = ["core_clk", "core_rst_n", "win_*", "bist_*", "scan_en", "test_mode", "scan_in*", "ring_*"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# A scan output launches from its lockup latch half a period after the other outputs, so 40% of
+# the period is left outside it.
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
