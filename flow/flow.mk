@@ -18,13 +18,27 @@ engine-global-place:
 engine-place:
 	$(ENGINE_ORFS) place
 engine-cts:
-	$(ENGINE_ORFS) cts
+	$(ENGINE_ORFS) $(ENGINE_RESULTS)/4_1_cts.odb
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/cts_finish.tcl RUN_LOG_NAME_STEM=4_2_cts_finish
 engine-global-route:
 	$(ENGINE_ORFS) grt
 engine-route:
 	$(ENGINE_ORFS) route
 engine-final:
 	$(ENGINE_ORFS) finish
+
+# Post-route ECO, in a flow variant of its own, then fill, reports and GDS
+ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/eco
+ECO_HOLD_MARGIN ?= 15
+.PHONY: engine-eco
+engine-eco:
+	mkdir -p $(ENGINE_ECO_RESULTS)
+	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_RESULTS)/5_route_base.odb
+	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO_RESULTS)/5_route.sdc
+	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/1_2_yosys.v
+	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ENGINE_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Abstract views for the top, one session a corner
 ENGINE_ABSTRACT_SOURCE ?= 3_place

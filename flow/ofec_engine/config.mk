@@ -56,11 +56,11 @@ export POST_DETAIL_PLACE_TCL = $(OFEC_FLOW)/common/global_connect.tcl
 export LAYER_PARASITICS_FILE = $(OFEC_FLOW)/ofec_engine/parasitics.tcl
 
 # Clock tree and repair
-# Port budgets count from the built tree, so the tree step's own repair is skipped and the hook
-# repairs after sourcing the constraints again. Hold is repaired 10 ps past zero, since hold inside
-# the engine reads 4 to 6 ps worse in flat timing of the top than in the engine alone.
+# Port budgets count from the built tree, so the tree step's own repair is skipped, and
+# cts_finish.tcl, run as a step of its own, repairs after sourcing the constraints again. Hold is
+# repaired 10 ps past zero, since hold inside the engine reads 4 to 6 ps worse in flat timing of
+# the top than in the engine alone.
 export PRE_CTS_TCL = $(OFEC_FLOW)/ofec_engine/pre_cts.tcl
-export POST_CTS_TCL = $(OFEC_FLOW)/ofec_engine/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 

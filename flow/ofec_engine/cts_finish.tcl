@@ -1,4 +1,9 @@
-# Banks onto the built tree, branches balanced, then port budgets and repair
+# Clock tree finish: banks onto the built tree, branches balanced, then port budgets and repair
+
+# This runs in a session of its own after the tree step, because the estimator stopped with an
+# inconsistent parasitics state (EST-0104) at its first call in the tree step's session.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts.odb 4_cts.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,8 +92,6 @@ proc nearest_arrival {x y needed} {
 set ::clock_wire_delay 2.0
 
 # Gated branches
-# Pins move through the timer's own network commands, since the estimator stops with an
-# inconsistent parasitics state (EST-0104) after changes made in the database alone.
 source $::env(OFEC_FLOW)/ofec_engine/clock_balance.tcl
 
 # Banks
@@ -110,8 +113,13 @@ set bank_buffer BUFx12f_ASAP7_75t_L
 set bank_buffer_delay 20.0
 set bank_arrival [expr {[median $free_arrivals] - $bank_lead - $bank_buffer_delay}]
 set bank_drivers {}
-foreach entry $::bank_clock_pins {
-    lassign $entry pin original
+set bank_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] eq "NULL"} { lappend bank_clock_pins $pin }
+}
+foreach pin $bank_clock_pins {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -122,8 +130,6 @@ foreach entry $::bank_clock_pins {
         [[$pin getInst] getName] [$net getName] $miss]
 }
 
-# The buffers go in after a fresh estimate, since a buffer inserted right after the pins joined
-# stopped the estimator with EST-0104 as well.
 estimate_parasitics -placement
 set bank_index 0
 foreach entry $bank_drivers {
@@ -145,9 +151,15 @@ report_clock_skew
 
 # Setup and hold repair at both corners
 repair_timing_helper
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
