@@ -7,13 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M5 straps every 2.7 um halve the drop along the M2 rails, which set the engine's static drop
-# (7.1 mV at 5.4 um, 3.5 mV at 2.7 um in a placed trial at 69 mW).
+# M5 straps every 2.7 um halved the static drop of a placed trial (7.1 to 3.5 mV at 69 mW), but
+# their via stacks took enough M4 to overflow global routing across the crossbar's rows, so the
+# straps stay 5.4 um apart.
 # The M6 straps are the engine's supply pins, where the top's M7 straps land.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
