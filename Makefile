@@ -62,6 +62,58 @@ ENGINE_BUILD ?= build/flow-engine
 early-top: top-synth
 	signoff run signoff/ofec_decoder.toml -D engine_build=$(ENGINE_BUILD) --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(BUILD)/signoff/early-top
 
+# The project's own simulations: four-state RTL run, scan shift, memory BIST on gate-level
+# engines and BIST power, each also on its broken input
+.PHONY: sims sims-breaks
+sims:
+	$(MAKE) -C tests/gate all ENGINE_WORK=$(ENGINE_WORK) BUILD=$(BUILD)/sims
+sims-breaks:
+	$(MAKE) -C tests/gate breaks ENGINE_WORK=$(ENGINE_WORK) BUILD=$(BUILD)/sims
+
+# Layout targets of each level, and their negative tests
+LAYOUT_STAGE ?= 6_final
+ENGINE_SCAN ?= $(ENGINE_WORK)/scan_figures.txt
+LAYOUT_TARGETS = openroad -no_init -no_splash -threads 1 -exit scripts/layout_targets.tcl
+
+.PHONY: engine-targets top-targets layout-targets-break
+engine-targets:
+	LAYOUT_ODB=$(ENGINE_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_SCAN_OUT=$(ENGINE_SCAN) $(LAYOUT_TARGETS)
+
+top-targets:
+	LAYOUT_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_ENGINE_SCAN=$(ENGINE_SCAN) $(LAYOUT_TARGETS)
+
+layout-targets-break:
+	mkdir -p $(BUILD)/layout-targets-break
+	for test in engine:chain:scan_chains engine:slvt:slvt_share top:channel:channels top:missing:input; do \
+	    IFS=: read level broken check <<<"$$test"; \
+	    odb=$$([ $$level = engine ] && echo $(ENGINE_RESULTS) || echo $(TOP_RESULTS))/$(LAYOUT_STAGE).odb; \
+	    [ $$broken = missing ] && odb=$(BUILD)/layout-targets-break/missing.odb; \
+	    log=$(BUILD)/layout-targets-break/$$broken.log; \
+	    status=0; LAYOUT_BREAK=$$([ $$broken = missing ] || echo $$broken) LAYOUT_ODB=$$odb \
+	        LAYOUT_ENGINE_SCAN=$(ENGINE_SCAN) $(LAYOUT_TARGETS) >$$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] || ! grep -q "^FAIL $$check:" $$log; then \
+	        echo "layout targets did not fail $$check on the broken $$level ($$broken)"; exit 1; \
+	    fi; \
+	    echo "layout targets fail $$check on the broken $$level ($$broken), as they must"; \
+	done
+
+# Flat timing of the top with six engines, and its negative test
+FLAT_STAGE ?= 6_final
+FLAT_TIMING = scripts/flat_timing.sh --top-netlist $(TOP_RESULTS)/$(FLAT_STAGE).v --top-spef $(TOP_RESULTS)/$(FLAT_STAGE).spef \
+    --engine-netlist $(ENGINE_RESULTS)/$(FLAT_STAGE).v --engine-spef $(ENGINE_RESULTS)/$(FLAT_STAGE).spef
+
+.PHONY: flat-timing flat-timing-break
+flat-timing:
+	$(FLAT_TIMING) --out $(BUILD)/flat-timing
+
+flat-timing-break:
+	status=0; $(FLAT_TIMING) --break --modes func --corners SS --out $(BUILD)/flat-timing-break \
+	    >$(BUILD)/flat-timing-break.log || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "FAIL parasitics/func/SS: 100 or more" $(BUILD)/flat-timing-break.log; then \
+	    echo "flat timing did not fail on a cut engine SPEF"; exit 1; \
+	fi; \
+	echo "flat timing fails on a cut engine SPEF, as it must"
+
 # Every level from a clean checkout, then the sign-off command on each
 signoff:
 	$(ENGINE_ORFS) finish

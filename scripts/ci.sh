@@ -39,6 +39,8 @@ background() {
 engine_then_top() {
     local engine="$PWD/build/ci-engine"
     ENGINE_WORK="$engine" scripts/ci_engine_place.sh &&
+        make --no-print-directory -C tests/gate scan scan-break ENGINE_WORK="$engine" ENGINE_STAGE=3_3_place_gp \
+            BUILD="$PWD/build/ci-sims" &&
         make --no-print-directory engine-abstract ENGINE_WORK="$engine" ENGINE_ABSTRACT_SOURCE=3_3_place_gp &&
         make --no-print-directory early-top TOP_WORK="$PWD/build/ci-top" ENGINE_VIEWS="$engine/abstract" ENGINE_BUILD=build/ci-engine JOBS=4
 }
@@ -51,6 +53,7 @@ step model_test make --no-print-directory model-test
 step map_check make --no-print-directory map-check
 step cases_check make --no-print-directory cases-check
 step unit_test make --no-print-directory unit-test
+step four_state make --no-print-directory -C tests/gate four-state four-state-break BUILD="$PWD/build/ci-sims"
 
 background bench_engine signoff run signoff/ofec_engine.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-engine
 

@@ -1,0 +1,4 @@
+# Verilog netlist of a database, for gate-level simulation
+
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_OUT)
