@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M5 straps every 2.7 um halved the static drop of a placed trial (7.1 to 3.5 mV at 69 mW), but
-# their via stacks took enough M4 to overflow global routing across the crossbar's rows, so the
+# global routing then left 221 gcells over in the decoder's rows, against nine at 5.4 um, so the
 # straps stay 5.4 um apart.
 # The M6 straps are the engine's supply pins, where the top's M7 straps land.
 define_pdn_grid -name core -voltage_domains CORE -pins M6

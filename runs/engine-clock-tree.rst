@@ -1,0 +1,66 @@
+======================================
+Engine clock tree and grid, second cut
+======================================
+
+The first route (``route-e8``) showed a clock skew of 161.5 ps inside the
+engine and a static drop of 1.07% on VDD. These trials looked at both on placed
+engines (8 test patterns) before the next route: ``cts-t1`` and ``ir-t1``
+on the RTL of commit ``6d61fae``, ``cts-t2`` on that of ``76b76af`` with
+the denser grid below. Figures are the flow's own, at SS with OCV, from
+estimated parasitics.
+
+Clock tree
+==========
+
+The engine has 41 clock gates, each driving one gated branch of 12 to 924
+registers, and 482 free registers. Reading the arrival of every register's
+clock pin after the tree step showed that the registers inside each gated
+branch agree within 15 ps, while the branches' mean arrivals range from
+305 to 483 ps. The two latest gates sit on leaves whose other sinks are
+about 50 um away, and the banks hung on the gates' leaves had up to 80 um
+of wire (280 ps of slew at their clock pins).
+
+``cts_finish.tcl`` now runs after the tree step, in a session of its own.
+It moves each late gate to the free net whose arrival fits best, puts delay
+buffers (BUFx2) ahead of each early gate, and clocks each bank through a
+BUFx12f beside the driver of the free net whose arrival comes 60 ps ahead
+of the flops.
+
+===========================  ==============  ==============  ============
+run                          registers, SS   registers, FF   banks, SS
+===========================  ==============  ==============  ============
+``cts-t1`` stock tree        301 to 484 ps   155 to 282 ps   177 to 360
+``cts-t2`` balanced          335 to 440 ps   171 to 253 ps   209 to 275
+===========================  ==============  ==============  ============
+
+``cts-t2`` is the step as committed in ``65709a1``, after timing repair. The
+latest 135 registers (425 to 440 ps) are free flops below the trunk nets
+that the moved gates and the banks' buffers now load. ``-balance_levels``
+gave exactly the stock tree, and ``-no_insertion_delay`` spread the
+registers and banks from 228 to 493 ps.
+
+The estimator stopped with an inconsistent parasitics state (EST-0104)
+when pins were moved in the database between two estimates inside the tree
+step's session, and when a buffer went in right after a pin moved. Pins
+now move through the timer's ``connect_pin`` and ``disconnect_pin``, and
+buffers go in after a fresh estimate.
+
+Grid
+====
+
+The flow's own static analysis of the placed engine at 69 mW (``ir-t1``)
+read 7.1 mV of worst drop on VDD with M5 straps every 5.4 um and 3.5 mV
+with straps every 2.7 um. With the denser straps, global routing left 221
+gcells over capacity in the decoder's rows after 25 extra iterations, so
+the straps went back to 5.4 um and the engine's IR drop stays open. At
+5.4 um, nine gcells there still stayed one track over after 60 extra
+iterations with the platform's 25% of tracks held back (none in
+``route-e8``, whose repair had no slew margin). The router proposed 12%,
+and the engine now holds back 20%. Whether the denser straps route with
+that setting is not tried yet.
+
+Not checked
+===========
+
+The trials used estimated parasitics and the flow's activity, not
+sign-off's. Skew after routing is in the route record.
