@@ -72,4 +72,4 @@ export CAP_MARGIN = 10
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export FASTROUTE_TCL = $(OFEC_FLOW)/ofec_engine/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(OFEC_FLOW)/ofec_engine/pre_global_route.tcl
