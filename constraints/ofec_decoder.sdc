@@ -78,6 +78,11 @@ if {$mode eq "flow"} {
     # between scan loads at the 10 ns test clock, so their setup is checked over ten core cycles.
     set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
     set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+
+    # test_mode also reaches the ring and TAP registers through the reset bypasses. Those paths exist only
+    # in the scan modes, where test_mode is held at 1, and the crossings' 1 ns bound would count the input
+    # budget from the strips' clock arrival, which the tree sets to the engines' insertion delay.
+    set_false_path -from [get_ports test_mode] -to [get_clocks {ring_clk tck}]
 }
 
 # Configuration ring

@@ -4,6 +4,13 @@ proc column_um { name } {
   return [expr { round($::env($name) * 1000) }]
 }
 
+proc gcd { a b } {
+  while { $b != 0 } {
+    lassign [list $b [expr { $a % $b }]] a b
+  }
+  return $a
+}
+
 proc snap_up { value grid } {
   return [expr { (($value + $grid - 1) / $grid) * $grid }]
 }
@@ -24,16 +31,23 @@ proc column_layout { } {
   set site_width [$site getWidth]
   set row_height [$site getHeight]
 
+  # The engine's pins lie on its own M4 and M5 tracks, so every engine origin
+  # falls on the track pitch as well as on the site and row grid. Off the
+  # tracks the router found no access to some of them (DRT-0073).
+  set track [column_um COLUMN_PIN_TRACK_PITCH]
+  set grid_x [expr { $site_width * $track / [gcd $site_width $track] }]
+  set grid_y [expr { $row_height * $track / [gcd $row_height $track] }]
+
   set edge [snap_up [column_um COLUMN_DIE_EDGE] $row_height]
-  set left [snap_up [column_um COLUMN_LEFT_MARGIN] $site_width]
-  set bottom [snap_up [column_um COLUMN_BOTTOM_STRIP] $row_height]
+  set left [expr { [snap_up [expr { $edge + [column_um COLUMN_LEFT_MARGIN] }] $grid_x] - $edge }]
+  set bottom [expr { [snap_up [expr { $edge + [column_um COLUMN_BOTTOM_STRIP] }] $grid_y] - $edge }]
   set top [snap_up [column_um COLUMN_TOP_STRIP] $row_height]
   set engine_width [$engine getWidth]
   set engine_height [$engine getHeight]
 
-  # Engines sit on rows, so the engine pitch is rounded up to whole rows
-  # and every channel comes out the same width.
-  set pitch [snap_up [expr { $engine_height + [column_um COLUMN_CHANNEL] }] $row_height]
+  # The engine pitch is rounded up to the same grid, and every channel comes
+  # out the same width.
+  set pitch [snap_up [expr { $engine_height + [column_um COLUMN_CHANNEL] }] $grid_y]
   set channel [expr { $pitch - $engine_height }]
 
   set core_width [snap_up [expr { $left + $engine_width }] $site_width]

@@ -16,10 +16,18 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE ?= $(OFEC_ROOT)/constraints/ofec_decoder.sdc
 
 # Engine views
+# top.mk hands the flow a routing copy of the engine's LEF without its M6 obstruction (engine_lef.py),
+# and the floorplan covers the engines' M6 instead.
 ENGINE_VIEWS ?= $(OFEC_ROOT)/build/flow-engine/abstract
 ENGINE_LEF ?= $(ENGINE_VIEWS)/ofec_engine.lef
-ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/ofec_engine_SS.lib
-ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/ofec_engine_FF.lib
+export ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/ofec_engine_SS.lib
+export ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/ofec_engine_FF.lib
+export ENGINE_SCAN_CHAINS ?= $(ENGINE_VIEWS)/ofec_engine_scan_chains.txt
+
+# The strips are balanced to the engines' insertion delay, read from the views' clock tree paths.
+# Views of a placed engine have ideal clocks, so their arcs count no insertion delay while their clock
+# tree path is the delay of the unbuffered clock net. Such views are used with ENGINE_CLOCK_INSERTION=0.
+export ENGINE_CLOCK_INSERTION ?=
 export ADDITIONAL_LEFS = $(ENGINE_LEF)
 export ADDITIONAL_LIBS = $(ENGINE_LIB_SLOW)
 
@@ -45,6 +53,7 @@ export COLUMN_LEFT_MARGIN = 19.98
 export COLUMN_BOTTOM_STRIP = 10.8
 export COLUMN_TOP_STRIP = 8.64
 export COLUMN_CHANNEL = 8.1
+export COLUMN_PIN_TRACK_PITCH = 0.048
 export COLUMN_CLOCK_ROOT_HALF_HEIGHT = 12.0
 
 # Engines and taps
@@ -59,18 +68,43 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
 export BUMP_PITCH = 50.0
 export BUMP_PAD = 25.0
 
+# Scan
+# Core-domain flops become scan flops after the floorplan. After global placement the strips' flops are
+# stitched into the chains around the engines' segments, whose lengths come from the engine's chain file.
+export POST_FLOORPLAN_TCL = $(OFEC_FLOW)/common/scan_swap.tcl
+
 # Placement
 # The placer's congestion estimate counts every tile over an engine as overflowed (68% of
 # tiles), while global routing of the placed top uses 1% of the tracks with no overflow.
 # Its routability passes only inflate the strips' cells, so they are off.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/strips.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(OFEC_FLOW)/common/global_connect.tcl
+
+# Clock tree and repair
+# The core clock trunk is built by the hook and the tree builder grows only the strips' trees and the
+# ring and TAP trees. Port budgets count from the built tree, so the tree step's own repair is skipped
+# and the hook repairs after sourcing the constraints again.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export TOP_CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export TOP_CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 
-# Final report
+# Final report and layout
+# Views of an engine that is not routed yet come without its layout, and the GDS then holds the
+# engines as empty cells.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+ENGINE_GDS ?=
+export ADDITIONAL_GDS = $(ENGINE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(ENGINE_GDS),,ofec_engine)

@@ -61,6 +61,16 @@ foreach inst $chain origin [dict get $column origins] {
   puts "Engine [$inst getName] at [column_area_um $origin]"
 }
 
+# Engines' M6 kept from the top's routing
+# The top reads a copy of the engine view without the M6 obstruction, because the global router
+# blocks the layer above a macro's highest obstruction and would leave no M7 over the engines. The
+# obstruction goes into the floorplan instead, ahead of the grid, so no M6 strap crosses an engine.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst $chain {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # Clock root keep-out
 # The core clock enters at mid-height in the left margin and branches to the
 # engines and strips from there. The blockage is soft and whole rows tall, so

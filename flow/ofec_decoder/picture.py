@@ -1,13 +1,14 @@
-# Layout picture of the placed top, drawn by KLayout from picture.tcl's outlines
+# Layout picture of the top, drawn by KLayout from picture.tcl's outlines
 import pya
 
-order = ["die", "engine", "tap", "cell", "keep_out", "pin", "VDD", "VSS"]
+order = ["die", "engine", "tap", "cell", "keep_out", "clock", "pin", "VDD", "VSS"]
 look = {
     "die": (0x000000, 0xffffff, 1),
     "engine": (0x606060, 0xdde6f0, 0),
     "tap": (0xa0a0a0, 0xa0a0a0, 0),
     "cell": (0x1a7f1a, 0x2ca02c, 0),
     "keep_out": (0xd02020, 0xd02020, 9),
+    "clock": (0xe08000, 0xe08000, 0),
     "pin": (0x0000c0, 0x0000c0, 0),
     "VDD": (0xd62728, 0xd62728, 1),
     "VSS": (0x1f4fd6, 0x1f4fd6, 1),

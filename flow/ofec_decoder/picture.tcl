@@ -1,4 +1,4 @@
-# Outlines of the placed top for the layout picture
+# Outlines of the top for the layout picture, with the routed clock nets once there are routes
 
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
@@ -25,6 +25,34 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   if { [[$blockage getBBox] getDY] < 100000 } {
     puts $out "keep_out [box_um [$blockage getBBox]]"
+  }
+}
+
+# Routed clock wires as thin boxes, from each wire's path points
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net getWire] == "NULL" } {
+    continue
+  }
+  $decoder begin [$net getWire]
+  set last ""
+  set points [dict create]
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_SHORT } {
+      set last ""
+    } elseif { $opcode == $odb::dbWireDecoder_JUNCTION } {
+      set last [dict get $points [$decoder getJunctionValue]]
+    }
+    if { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
+      lassign [$decoder getPoint] x y
+      if { $last != "" } {
+        lassign $last x0 y0
+        puts $out [format "clock %.3f %.3f %.3f %.3f" [expr { min($x0, $x) / 1000.0 - 0.3 }] \
+          [expr { min($y0, $y) / 1000.0 - 0.3 }] [expr { max($x0, $x) / 1000.0 + 0.3 }] [expr { max($y0, $y) / 1000.0 + 0.3 }]]
+      }
+      set last [list $x $y]
+      dict set points [$decoder getJunctionId] $last
+    }
   }
 }
 

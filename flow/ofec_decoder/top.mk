@@ -4,30 +4,85 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK ?= $(CURDIR)/build/flow-top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/ofec_decoder/base
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_decoder/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4
+ENGINE_VIEWS ?= $(ENGINE_ABSTRACT_DIR)
+TOP_ENGINE_LEF = $(TOP_WORK)/engine/ofec_engine.lef
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_decoder/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+    ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_LEF=$(TOP_ENGINE_LEF)
+
+# Routing copy of the engine view, whose M6 obstruction the floorplan replaces
+$(TOP_ENGINE_LEF): $(ENGINE_VIEWS)/ofec_engine.lef flow/ofec_decoder/engine_lef.py
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/ofec_decoder/engine_lef.py $< $@ M6
 
 # Stages
-.PHONY: top-synth top-floorplan top-place top-place-repair
-top-synth:
+.PHONY: top-synth top-floorplan top-place top-place-repair top-cts top-global-route top-route top-final
+top-synth: $(TOP_ENGINE_LEF)
 	$(TOP_ORFS) synth
-top-floorplan:
+top-floorplan: $(TOP_ENGINE_LEF)
 	$(TOP_ORFS) floorplan
 top-place:
 	$(TOP_ORFS) place
 
-# The strips' long paths to the engines need the placer's timing repair
+# The strips' long paths to the engines need the placer's timing repair, and the clock tree starts
+# from the repaired placement.
 top-place-repair: top-place
 	$(TOP_ORFS) place_repair_timing
+	if [ $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_RESULTS)/3_place.odb ]; then \
+	    cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb; \
+	fi
+
+# Each stage starts from the database that the one before saved.
+top-cts:
+	$(TOP_ORFS) cts
+top-global-route:
+	$(TOP_ORFS) grt
+top-route:
+	$(TOP_ORFS) route
+top-final:
+	$(TOP_ORFS) finish
+	$(MAKE) top-scan-chains TOP_SCAN_STAGE=6_final
+
+# Engine scan segments, traced from the engine database that the views come from
+ENGINE_SCAN_ODB ?= $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb
+.PHONY: top-engine-chains
+top-engine-chains:
+	SCAN_CHAINS_ODB=$(ENGINE_SCAN_ODB) SCAN_CHAINS_OUT=$(ENGINE_VIEWS)/ofec_engine_scan_chains.txt \
+	    openroad -no_init -exit flow/ofec_decoder/scan_chains.tcl
+
+# Scan chain definitions of the top, one line a chain
+TOP_SCAN_STAGE ?= 6_final
+.PHONY: top-scan-chains top-scan-chains-break
+top-scan-chains:
+	SCAN_CHAINS_ODB=$(TOP_RESULTS)/$(TOP_SCAN_STAGE).odb SCAN_CHAINS_ENGINE=$(ENGINE_VIEWS)/ofec_engine_scan_chains.txt \
+	SCAN_CHAINS_OUT=$(TOP_RESULTS)/scan_chains.txt openroad -no_init -exit flow/ofec_decoder/scan_chains.tcl
+
+# The tracer must stop on a chain with one scan input cut.
+top-scan-chains-break:
+	if SCAN_CHAINS_BREAK=1 SCAN_CHAINS_ODB=$(TOP_RESULTS)/$(TOP_SCAN_STAGE).odb \
+	    SCAN_CHAINS_ENGINE=$(ENGINE_VIEWS)/ofec_engine_scan_chains.txt SCAN_CHAINS_OUT=$(TOP_WORK)/scan_chains_broken.txt \
+	    openroad -no_init -exit flow/ofec_decoder/scan_chains.tcl; then \
+	    echo "the chain tracer passed a cut chain"; exit 1; \
+	fi
+	echo "the chain tracer stops on a cut chain, as it must"
+
+# Core clock arrivals at the engines and strips of a saved stage, at SS and FF
+TOP_CLOCK_STAGE ?= 4_cts
+.PHONY: top-clock-report
+top-clock-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_decoder/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE) \
+	    CLOCK_REPORT_STAGE=$(TOP_CLOCK_STAGE)
 
 # Bump feed points for signoff, written by the grid step
 .PHONY: top-bumps
 top-bumps: top-floorplan
 	cp $(TOP_RESULTS)/bumps.toml flow/ofec_decoder/bumps.toml
 
-# Layout picture of the placed top
+# Layout picture of a saved stage, placed by default
+TOP_PICTURE_STAGE ?= 3_place
 .PHONY: top-picture
 top-picture:
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_DUMP=$(TOP_WORK)/picture.txt \
+	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb PICTURE_DUMP=$(TOP_WORK)/picture_$(TOP_PICTURE_STAGE).txt \
 	    openroad -no_init -exit flow/ofec_decoder/picture.tcl
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/ofec_decoder/picture.py \
-	    -rd dump=$(TOP_WORK)/picture.txt -rd bumps=$(TOP_REPORTS)/bumps.rpt -rd out=$(TOP_WORK)/placed.png
+	    -rd dump=$(TOP_WORK)/picture_$(TOP_PICTURE_STAGE).txt -rd bumps=$(TOP_REPORTS)/bumps.rpt \
+	    -rd out=$(TOP_WORK)/$(TOP_PICTURE_STAGE).png
