@@ -114,10 +114,10 @@ flat-timing-break:
 	fi; \
 	echo "flat timing fails on a cut engine SPEF, as it must"
 
-# Every level from a clean checkout, then the sign-off command on each
+# Every level from a clean checkout, then the sign-off command and the project's own checks
+.PHONY: print-top-results
+print-top-results:
+	@echo $(TOP_RESULTS)
+
 signoff:
-	$(ENGINE_ORFS) finish
-	$(MAKE) engine-abstract ENGINE_ABSTRACT_SOURCE=6_final
-	$(TOP_ORFS) finish
-	signoff run signoff/ofec_engine.toml -j $(JOBS) --out $(BUILD)/signoff/ofec_engine
-	signoff run signoff/ofec_decoder.toml -j $(JOBS) --out $(BUILD)/signoff/ofec_decoder
+	JOBS=$(JOBS) scripts/signoff.sh

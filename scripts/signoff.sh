@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Every level from a clean checkout to GDS, then the sign-off command and the project's own checks.
+# Each step logs to build/signoff-steps/STEP.log; a failed check does not stop the ones after it.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/signoff-steps
+mkdir -p "$logs"
+jobs=${JOBS:-4}
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    if "$@" >"$logs/$name.log" 2>&1; then
+        echo "signoff-steps: PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "signoff-steps: FAIL $name, see $logs/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# Layout of the engine, its views and its chains, then the top on those views
+step engine-flow make --no-print-directory engine-final
+step engine-views make --no-print-directory engine-abstract ENGINE_ABSTRACT_SOURCE=6_final
+step engine-chains make --no-print-directory top-engine-chains ENGINE_ABSTRACT_SOURCE=6_final
+step top-flow make --no-print-directory top-place-repair top-cts top-global-route top-route top-final
+
+# The sign-off command on each level
+step signoff-engine signoff run signoff/ofec_engine.toml -j "$jobs" --out build/signoff/ofec_engine
+step signoff-top signoff run signoff/ofec_decoder.toml -j "$jobs" --out build/signoff/ofec_decoder
+
+# The project's own checks, each with its negative test
+step engine-targets make --no-print-directory engine-targets
+step top-targets make --no-print-directory top-targets
+step layout-targets-break make --no-print-directory layout-targets-break
+step top-scan-chains-break make --no-print-directory top-scan-chains-break
+step flat-timing make --no-print-directory flat-timing
+step flat-timing-break make --no-print-directory flat-timing-break
+top_odb=$(make --no-print-directory -s print-top-results)/6_final.odb
+step sims make --no-print-directory -C tests/gate all scan-top power-logic ENGINE_STAGE=6_final TOP_ODB="$top_odb"
+step sims-breaks make --no-print-directory -C tests/gate breaks ENGINE_STAGE=6_final
+
+echo "signoff-steps: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
