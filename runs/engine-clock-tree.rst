@@ -59,6 +59,19 @@ iterations with the platform's 25% of tracks held back (none in
 and the engine now holds back 20%. Whether the denser straps route with
 that setting is not tried yet.
 
+Route ``route-e9``
+==================
+
+The engine was then built again with the committed flow (grid at 5.4 um,
+commit ``5ceb0fd``). On its placement the balancing converged in three
+rounds (one gate moved, 30 delay buffers), and timing repair after the tree
+left setup at 0 and hold at +0.6 ps at the estimate. Global routing with 20%
+of the tracks held back found no overflow after its extra iterations (527
+mm of wire), and its repair left setup at +0.8 ps and hold at +10.0 ps, with
+309 hold buffers more. The placement and tree databases of this run were
+made before a comment in the grid script changed; the date-based flow would
+have built them again, with the same content, so they were kept.
+
 Not checked
 ===========
 

@@ -2,7 +2,8 @@
 Mutants survivors
 ==================
 
-The mutants check of both levels (``make mutants``) passes its bars. Each
+The mutants check of both levels (``make mutants``) passes its bars, with
+the same survivors with the RTL and testbench of commit ``76b76af``. Each
 survivor of the first runs was answered with a better test where the ports
 can show the change, and the rest are listed here with the reason.
 
@@ -32,8 +33,9 @@ top      a collar's held write bit keeps its value    the extra read register lo
 top      output stage's local reset stuck inactive    engine 5's output registers are reset
                                                       first, so the stage only takes zeros
 top      BIST controller's selected failure stuck     needs a failing bank, which the bench
-         at 0                                         cannot make; the final-netlist BIST
-                                                      run with an injected stuck bit will
+         at 0                                         cannot make; the gate-level BIST run
+                                                      of tests/gate injects stuck cells and
+                                                      reads the failure, outside the draw
 engine   status settle counter bit 2 inverted         the counter reaches all ones on the
                                                       same cycle (equivalent)
 engine   collar access enable kept through reset      a stale read after reset is never

@@ -5,7 +5,8 @@ Runs
 Each run that decided something has a short record beside this table:
 synthesis-test-patterns.rst (``syn-e16``, ``syn-e8``), placement.rst
 (``place-e8``, ``syn-t1``, ``place-t1``), engine-route-first.rst
-(``route-e8``) and mutants.rst.
+(``route-e8``), engine-clock-tree.rst (``cts-t1``, ``cts-t2``, ``ir-t1``,
+``route-e9``), own-checks.rst (``own-p1``, ``grt-t2``) and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
 
@@ -18,6 +19,12 @@ place-e8  ofec_engine   placement     +107    0       not run        0 (trial)  
 syn-t1    ofec_decoder  synthesis     n/a     n/a     n/a            n/a        n/a      2,375 cells, 355 um2 own logic  1a80601
 place-t1  ofec_decoder  placement     -4.2    -26.6   not run        0 (trial)  not run  die 402.7 x 574.0 um            1a80601
 route-e8  ofec_engine   GDS           -94     -200    -6.2 (FF)      0          0        47.85%, 10.5% hold buffers      50fad8f
+cts-t1    ofec_engine   clock tree    n/a     n/a     n/a            n/a        n/a      regs 301 to 484 ps at SS        6d61fae
+cts-t2    ofec_engine   clock tree    -1.6    -1.6    -7.1           n/a        n/a      regs 335 to 440 ps at SS        65709a1
+ir-t1     ofec_engine   placement     n/a     n/a     n/a            n/a        n/a      7.1 / 3.5 mV (5.4 / 2.7 um)     6d61fae
+own-p1    both          placement     n/a     n/a     n/a            n/a        n/a      own checks, own-checks.rst      803d4fb
+grt-t2    ofec_decoder  global route  -10.9   -16.7   +10.0          0          n/a      1,429 hold buffers, 13%         6c75cea
+route-e9  ofec_engine   global route  +0.8    0       +10.0          0          n/a      hold repair at GRT: 309 cells   5ceb0fd
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (*) The run used the RTL in the working tree shortly before commit

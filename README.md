@@ -18,11 +18,12 @@ and the bump array with VDD (red) and VSS (blue) alternating.
 
 ## Status
 
-This is a trial netlist: the full design at full size, tested against the
-reference model and placed at both levels. Nothing is signed off. The
-engine has been routed to GDS once (`route-e8`: 0 router violations, -94 ps
-at SS, SIGNOFF FAIL on slack, clocks, electrical, IR drop and gatesim); the
-top's tree and routing come next.
+This is the first full pass: every level is built by make from committed
+files, and the checks run on the real layout as far as it exists. Nothing is
+signed off. The engine is routed again with a balanced clock tree (run
+`route-e9`, figures below as they stand); the top has its clock trunk, scan
+threading and global routing on views of the placed engine (`grt-t2`), and
+its detailed routing has not finished yet. RTL freeze is not declared.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,22 +34,32 @@ top's tree and routing come next.
 | line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% / 99.3%, 99.6% | `signoff --only coverage` |
 | engine cells | about 24,000 (estimate) | 32,459 with 8 test patterns | `syn-e8` |
 | top's own cells | about 2,500 (estimate) | 2,375 | `syn-t1` |
-| engine setup slack, placed, SS with OCV | within 5% of 1.0 ns | +107 ps | `place-e8` |
-| top setup slack, placed, SS with OCV | within 5% of 1.0 ns | -4.2 ps | `place-t1` |
-| engine utilization | 48% at sign-off | 44.6% placed | `place-e8` |
-| channels between engines | at most 10 um | 8.1 um | `place-t1` |
-| SLVT share per level | at most 28% | engine 16.8% (synthesis) | `syn-e8` |
+| engine setup slack, SS with OCV | 0 | +0.8 ps at global route | `route-e9` |
+| engine hold slack, FF | 0 | +10.0 ps at global route | `route-e9` |
+| engine clock arrivals, SS (registers) | 50 ps spread (plan) | 335 to 440 ps | `cts-t2` |
+| engine utilization (cells, taps, banks) | 48% | 46.8% after the tree | `own-p1` |
+| channels between engines | at most 10 um | 8.64 um | `grt-t2` |
+| SLVT share, engine / top | at most 28% | 11.6% / 7.4% | `own-p1` |
+| hold-buffer area, engine / top | under 8% | 6.0% / 10.1% after the tree | `own-p1` |
+| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `grt-t2` |
+| scan wiring, engine / block | under 5% | 5.49% / 5.92% (estimated) | `own-p1` |
+| scan shift through every chain | exact | engine: 16 chains exact | `own-p1` |
+| control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
+| BIST hand-off, final netlist | pass clean, report stuck cell | on the placed engine netlist: pass, 4 of 4 reported | `own-p1` |
+| BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1` |
+| engine static IR drop, VDD | 0.6% (engine's share) | 1.07% | `route-e8` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
-| every mode at SS and FF, skew, IR drop, hold buffers, scan | see the limits | not run yet | |
+| every mode at SS and FF after routing, flat timing | see the limits | not run yet | |
 
-The bench, mutant and coverage figures come from commit `baca718`. The
-synthesis and placement figures come from the runs in `runs/runs.rst`, made
-with the RTL of commit `1a80601`, which is the RTL of `baca718` too; the BER
-figures come from the model of `a289128`.
+Runs are recorded in `runs/runs.rst`. The bench, mutant and coverage figures
+come from the RTL and testbench of commit `76b76af`; the others name their
+run and its commit there. The BER figures come from the model of `a289128`.
 
 Closed: specification, interface and review documents; bit-exact model with
-memory-map enumeration; full RTL of both levels; testbench with mutants in CI;
-TEST_PATTERNS set from synthesis; both levels placed within 5% of the period.
+memory-map enumeration; full RTL of both levels; testbench with mutants and
+coverage in CI; TEST_PATTERNS set from synthesis; both levels through global
+routing; the project's own checks written, each seen to fail on a broken
+input.
 
 Open:
 - The decoder does not reach the 2.0e-2 threshold: the rate after six engines
@@ -56,19 +67,19 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- The engine is 35% over its estimated size; the record in `runs/` gives the
-  cause.
-- Six mutants survive, three a level; `runs/mutants.rst` says why no port
-  shows them. One needs a failing bank, which only the final-netlist BIST
-  simulation can inject.
-- The outer banks' collar registers drift away from their banks in placement.
-- The top's worst placed path (-4.2 ps) runs from the BIST controller through
-  engine 5's BIST result.
-- The routed engine fails sign-off: its clock tree skews the flops by
-  161.5 ps, setup misses by 94 ps at one clock gate, IR drop is 1.07%, and
-  gate-level runs from random starts fail (`runs/engine-route-first.rst`).
-- Not built yet: the top's clock tree, scan stitching and routing, flat
-  timing, and the project's own scripts of sign-off.
+- The engine's static drop is over its share (1.07% against 0.6% in
+  `route-e8`). M5 straps at twice the density halved it in a placed trial but
+  overflowed global routing (`runs/engine-clock-tree.rst`).
+- Engine utilization is 46.8% after the tree against 48%, and the scan wiring
+  share is just over 5% before routing.
+- The top's hold buffers are 10.1% of its own cell area, and its clock taps
+  spread more than the 30 and 20 ps of the plan (`grt-t2`).
+- The engine's registers still spread 105 ps at SS after the tree, against
+  the 50 ps that the plan gives an engine.
+- Six mutants survive, three a level (`runs/mutants.rst`).
+- Not run yet on routed databases: the full sign-off of either level, flat
+  timing, the top's scan shift and the BIST run with the top's netlist. The
+  top is not routed, and the RTL is not frozen.
 
 ## Layout of the repository
 
@@ -78,10 +89,10 @@ Open:
 | `rtl/` | Verilog of both levels |
 | `sim/` | simulation model of the bank macro (it overwrites on a write) |
 | `model/` | Python reference model, map checks, BER run, case generator |
-| `tb/`, `tests/` | top-level testbench, generated cases, unit tests |
+| `tb/`, `tests/` | top-level testbench, generated cases, unit tests, own gate-level and four-state runs (`tests/gate`) |
 | `constraints/` | SDC of each level, every mode |
 | `flow/` | OpenROAD flow settings and hook scripts of both levels |
-| `scripts/` | CI driver, floorplan and scan target check |
+| `scripts/` | CI driver, sign-off driver, floorplan and scan target check, layout targets, flat timing |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records and layout pictures |
 
@@ -90,7 +101,7 @@ Open:
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs
 the design off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 read_slang), Verilator, Icarus Verilog, KLayout and Python 3 with numpy, all
-as installed on the `chip` machine. `.ci/run` installs Icarus Verilog, make and
+as installed on the `chip` machine. The project's own checks stand beside it for what it does not measure; they sign nothing off. `.ci/run` installs Icarus Verilog, make and
 numpy if they are missing and fails if any other tool is absent.
 
 ## Commands
@@ -101,8 +112,12 @@ numpy if they are missing and fails if any other tool is absent.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the top-level testbench through `signoff run --only lock,design,bench` |
 | `make mutants` | testbench and mutants at both levels |
-| `make engine-place`, `make top-place-repair` | the flows through placement |
-| `make signoff` | every level from a clean checkout, then `signoff run` on each (not complete yet) |
+| `make engine-final`, `make engine-eco` | the engine to GDS, and the post-route ECO in the flow variant `eco` |
+| `make top-place-repair top-cts top-global-route top-route top-final` | the top, stage by stage, on the engine views |
+| `make sims`, `make sims-breaks` | four-state, scan shift, memory BIST and BIST power runs, and each on its broken input |
+| `make engine-targets top-targets`, `make layout-targets-break` | utilization, SLVT, hold buffers, chains, scan wiring, channels, and the negative tests |
+| `make flat-timing`, `make flat-timing-break` | flat timing of the top with six engines, every mode at SS and FF |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each and every own check |
 
 `build/` is where every result goes; make it a link to a folder outside the
 checkout.
