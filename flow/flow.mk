@@ -52,6 +52,14 @@ engine-abstract:
 	        ABSTRACT_PROPAGATED=$(if $(filter 3_%,$(ENGINE_ABSTRACT_SOURCE)),0,1) || exit 1; \
 	done
 
+# Picture of the routed engine
+ENGINE_PICTURE_GDS ?= $(ENGINE_RESULTS)/6_final.gds
+.PHONY: engine-picture
+engine-picture:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/ofec_engine/picture.py -rd gds=$(ENGINE_PICTURE_GDS) \
+	    -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=1600 \
+	    -rd out=$(ENGINE_WORK)/ofec_engine_routed.png
+
 # Floorplan and scan targets
 ENGINE_CHECK_STAGE ?= 3_place
 .PHONY: engine-check
