@@ -72,8 +72,15 @@ mm of wire), and its repair left setup at +0.8 ps and hold at +10.0 ps, with
 made before a comment in the grid script changed; the date-based flow would
 have built them again, with the same content, so they were kept.
 
+Detailed routing started at 16:03 on 8 threads and had not finished when
+the session had to end: its iterations left 13,485, 3,677 and 2,992
+violations, and the fourth was at 1,567 after 90 minutes (``route-e8`` went
+from 15,763 to 0 in ten iterations). The run ended with the session, so
+``route-e9`` has no routed database, GDS or sign-off run yet.
+
 Not checked
 ===========
 
 The trials used estimated parasitics and the flow's activity, not
-sign-off's. Skew after routing is in the route record.
+sign-off's. Skew, slack and every sign-off check after routing are not
+measured for this tree yet.

@@ -20,10 +20,13 @@ and the bump array with VDD (red) and VSS (blue) alternating.
 
 This is the first full pass: every level is built by make from committed
 files, and the checks run on the real layout as far as it exists. Nothing is
-signed off. The engine is routed again with a balanced clock tree (run
-`route-e9`, figures below as they stand); the top has its clock trunk, scan
-threading and global routing on views of the placed engine (`grt-t2`), and
-its detailed routing has not finished yet. RTL freeze is not declared.
+signed off. The engine's second route (`route-e9`, with a balanced clock
+tree) went through global routing with setup and hold met at the estimate,
+and its detailed routing was down to 1,567 violations in the fourth
+iteration when the run had to stop, so it has no routed database yet. The
+top has its clock trunk, scan threading and global routing on views of the
+placed engine (`grt-t2`), not yet its detailed routing. RTL freeze is not
+declared.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -77,9 +80,11 @@ Open:
 - The engine's registers still spread 105 ps at SS after the tree, against
   the 50 ps that the plan gives an engine.
 - Six mutants survive, three a level (`runs/mutants.rst`).
-- Not run yet on routed databases: the full sign-off of either level, flat
-  timing, the top's scan shift and the BIST run with the top's netlist. The
-  top is not routed, and the RTL is not frozen.
+- Not run yet on routed databases: the full sign-off of either level, the
+  post-route ECO, flat timing, the top's scan shift and the BIST run with
+  the top's netlist. Neither level has a GDS from this flow yet (the first
+  engine GDS, `route-e8`, came from an older one), and the RTL is not
+  frozen.
 
 ## Layout of the repository
 
