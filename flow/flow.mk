@@ -56,6 +56,7 @@ engine-abstract:
 ENGINE_PICTURE_GDS ?= $(ENGINE_RESULTS)/6_final.gds
 .PHONY: engine-picture
 engine-picture:
+	mkdir -p $(ENGINE_WORK)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/ofec_engine/picture.py -rd gds=$(ENGINE_PICTURE_GDS) \
 	    -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=1600 \
 	    -rd out=$(ENGINE_WORK)/ofec_engine_routed.png
