@@ -72,15 +72,32 @@ mm of wire), and its repair left setup at +0.8 ps and hold at +10.0 ps, with
 made before a comment in the grid script changed; the date-based flow would
 have built them again, with the same content, so they were kept.
 
-Detailed routing started at 16:03 on 8 threads and had not finished when
-the session had to end: its iterations left 13,485, 3,677 and 2,992
-violations, and the fourth was at 1,567 after 90 minutes (``route-e8`` went
-from 15,763 to 0 in ten iterations). The run ended with the session, so
-``route-e9`` has no routed database, GDS or sign-off run yet.
+Detailed routing took 1 h 44 min on 8 threads: its iterations left 13,485,
+3,677, 2,992 and 158 violations, and the tenth none, with 451 mm of wire and
+no antenna fault. The flow's own final report (extracted parasitics, SS,
+the flow's constraint mode with BIST and scan paths all timed) reads:
+
+====================================  ==================================
+figure                                value
+====================================  ==================================
+worst setup slack                     -37.2 ps, TNS -59.1 ps
+worst path                            ``collars[8].collar.read_data[27]``
+                                      to ``collars[8].collar.mismatch``,
+                                      the BIST compare
+static drop, VDD / VSS                0.96% / 0.81% (flow's own)
+utilization (cells, taps, banks)      47.3%, target 48%
+hold buffers                          3,363 cells, 6.25% of cell area
+SLVT share                            11.4% of cells
+chains                                16 of 347 to 348 cells, 0.29%
+scan wiring                           5.07% of routed length, target 5%
+====================================  ==================================
+
+The routed engine is ``runs/ofec_engine_routed.png`` (banks in mirrored
+pairs along the upstream edge, logic above). The sign-off run on this
+database is recorded separately once it has finished.
 
 Not checked
 ===========
 
 The trials used estimated parasitics and the flow's activity, not
-sign-off's. Skew, slack and every sign-off check after routing are not
-measured for this tree yet.
+sign-off's.

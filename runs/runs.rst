@@ -25,6 +25,7 @@ ir-t1     ofec_engine   placement     n/a     n/a     n/a            n/a        
 own-p1    both          placement     n/a     n/a     n/a            n/a        n/a      own checks, own-checks.rst      803d4fb
 grt-t2    ofec_decoder  global route  -10.9   -16.7   +10.0          0          n/a      1,429 hold buffers, 13%         6c75cea
 route-e9  ofec_engine   global route  +0.8    0       +10.0          0          n/a      hold repair at GRT: 309 cells   5ceb0fd
+route-e9  ofec_engine   GDS           -37.2   -59.1   see sign-off   0          0        47.3%, 6.25% hold buffers       5ceb0fd
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (*) The run used the RTL in the working tree shortly before commit
