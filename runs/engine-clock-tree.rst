@@ -92,9 +92,37 @@ chains                                16 of 347 to 348 cells, 0.29%
 scan wiring                           5.07% of routed length, target 5%
 ====================================  ==================================
 
+On the routed engine's netlist, the scan shift run moves its pattern
+exactly through all 16 chains, and the memory BIST hand-off run (the top's
+RTL with six copies of the routed engine) passes clean banks and reports
+all four injected stuck cells at their engine, bank and row.
+
+A full ``signoff run signoff/ofec_engine.toml`` on this database (8 jobs)
+passed lock, design, size, structure, placement, equiv, grid, crossings,
+macros, bench, lvs, coverage, parasitics, corners, routing, constrained,
+sdc, rtl, power, gatesim (24 of 24 runs, which all failed in ``route-e8``)
+and drc, and failed these:
+
+===========  ==================================================================
+check        figure and cause
+===========  ==================================================================
+slack        setup -37.2 ps at SS in func and bist, ``collars[8]`` BIST compare
+             (2 endpoints); hold -9.9 ps at SS to -14.4 ps at TT from
+             ``scan_in[0]`` to ``win_out_data[19]``'s scan input (11 endpoints
+             at FF, -77 ps in all)
+clocks       port registers up to 73.5 ps from the mean (7 of 193, limit 50);
+             clock slew 131 ps at TT at 26 pins in collar 5 (limit 60)
+electrical   36 pins over 320 ps of slew at SS, worst 0.59 ns (431 in
+             ``route-e8``)
+===========  ==================================================================
+
+Setup at scan_out, which failed by 1.5 ns in ``route-e8``, and the
+clock-gate enable miss are gone. The remaining checks (ir, exceptions,
+levels, goals, faults, record) had not reported when this record was
+written.
+
 The routed engine is ``runs/ofec_engine_routed.png`` (banks in mirrored
-pairs along the upstream edge, logic above). The sign-off run on this
-database is recorded separately once it has finished.
+pairs along the upstream edge, logic above).
 
 Not checked
 ===========

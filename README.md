@@ -21,8 +21,10 @@ and the bump array with VDD (red) and VSS (blue) alternating.
 This is the first full pass: every level is built by make from committed
 files, and the checks run on the real layout as far as it exists. Nothing is
 signed off. The engine is routed to GDS a second time with a balanced clock
-tree (`route-e9`: no router violation, no antenna fault, -37.2 ps at SS in
-the flow's own final report, on the BIST compare path of one collar). The
+tree (`route-e9`: no router violation; sign-off passes drc, lvs, gatesim,
+equiv and crossings, and fails slack by 37.2 ps at SS on one collar's BIST
+compare and by 14.4 ps of hold at one scan input, clocks on port skew and
+clock slew, and electrical on 36 slew pins; `signoff/pending`). The
 top has its clock trunk, scan threading and global routing on views of the
 placed engine (`grt-t2`), not yet its detailed routing. RTL freeze is not
 declared.
@@ -36,8 +38,8 @@ declared.
 | line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% / 99.3%, 99.6% | `signoff --only coverage` |
 | engine cells | about 24,000 (estimate) | 32,459 with 8 test patterns | `syn-e8` |
 | top's own cells | about 2,500 (estimate) | 2,375 | `syn-t1` |
-| engine setup slack, SS with OCV | 0 | -37.2 ps routed (flow's own report) | `route-e9` |
-| engine hold slack, FF | 0 | +10.0 ps at global route | `route-e9` |
+| engine setup slack, SS with OCV | 0 | -37.2 ps (sign-off) | `route-e9` |
+| engine hold slack, every corner | 0 | -14.4 ps at TT, -12.5 ps at FF (sign-off) | `route-e9` |
 | engine clock arrivals, SS (registers) | 50 ps spread (plan) | 335 to 440 ps | `cts-t2` |
 | engine utilization (cells, taps, banks) | 48% | 47.3% routed | `route-e9` |
 | channels between engines | at most 10 um | 8.64 um | `grt-t2` |
@@ -45,9 +47,9 @@ declared.
 | hold-buffer area, engine / top | under 8% | 6.25% routed / 10.1% after the tree | `route-e9`, `own-p1` |
 | scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `grt-t2` |
 | scan wiring, engine / block | under 5% | 5.07% routed / 5.92% (estimated) | `route-e9`, `own-p1` |
-| scan shift through every chain | exact | engine: 16 chains exact | `own-p1` |
+| scan shift through every chain | exact | routed engine: 16 chains exact | `route-e9` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cell | on the placed engine netlist: pass, 4 of 4 reported | `own-p1` |
+| BIST hand-off, final netlist | pass clean, report stuck cell | top RTL with six routed engine netlists: pass, 4 of 4 reported | `route-e9` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1` |
 | engine static IR drop, VDD | 0.6% (engine's share) | 1.07% (sign-off), 0.96% (flow's own) | `route-e8`, `route-e9` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
@@ -74,9 +76,11 @@ Open:
   overflowed global routing (`runs/engine-clock-tree.rst`).
 - Engine utilization is 47.3% against 48%, and the engine's scan wiring is
   5.07% of its routed length against 5% (`route-e9`).
-- The routed engine misses setup by 37.2 ps in the flow's own report, on a
-  collar's BIST compare; the post-route ECO (`make engine-eco`) is written
-  but has not run.
+- The routed engine misses setup by 37.2 ps on a collar's BIST compare and
+  hold by up to 14.4 ps at one scan input; port registers spread 73.5 ps
+  from the mean (limit 50) and 26 clock pins slew 131 ps at TT (limit 60);
+  36 pins break the slew limit. The post-route ECO (`make engine-eco`) is
+  written but has not run.
 - The top's hold buffers are 10.1% of its own cell area, and its clock taps
   spread more than the 30 and 20 ps of the plan (`grt-t2`).
 - The engine's registers still spread 105 ps at SS after the tree, against
