@@ -116,10 +116,11 @@ electrical   36 pins over 320 ps of slew at SS, worst 0.59 ns (431 in
              ``route-e8``)
 ===========  ==================================================================
 
-Setup at scan_out, which failed by 1.5 ns in ``route-e8``, and the
-clock-gate enable miss are gone. The remaining checks (ir, exceptions,
-levels, goals, faults, record) had not reported when this record was
-written.
+The static drop is 0.79% on VDD and 0.76% on VSS (limit 0.6%, 1.07% in
+``route-e8``), exceptions pass, and record has no row in runs/signoff.csv
+yet. Verdict: SIGNOFF FAIL, with 23 checks passed, slack, clocks,
+electrical and record failed and ir open. Setup at scan_out, which failed
+by 1.5 ns in ``route-e8``, and the clock-gate enable miss are gone.
 
 The routed engine is ``runs/ofec_engine_routed.png`` (banks in mirrored
 pairs along the upstream edge, logic above).

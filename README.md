@@ -24,7 +24,8 @@ signed off. The engine is routed to GDS a second time with a balanced clock
 tree (`route-e9`: no router violation; sign-off passes drc, lvs, gatesim,
 equiv and crossings, and fails slack by 37.2 ps at SS on one collar's BIST
 compare and by 14.4 ps of hold at one scan input, clocks on port skew and
-clock slew, and electrical on 36 slew pins; `signoff/pending`). The
+clock slew, and electrical on 36 slew pins, with IR drop open and no
+recorded row yet; `signoff/pending`). The
 top has its clock trunk, scan threading and global routing on views of the
 placed engine (`grt-t2`), not yet its detailed routing. RTL freeze is not
 declared.
@@ -51,7 +52,7 @@ declared.
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
 | BIST hand-off, final netlist | pass clean, report stuck cell | top RTL with six routed engine netlists: pass, 4 of 4 reported | `route-e9` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1` |
-| engine static IR drop, VDD | 0.6% (engine's share) | 1.07% (sign-off), 0.96% (flow's own) | `route-e8`, `route-e9` |
+| engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.79% / 0.76% (sign-off) | `route-e9` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 | every mode at SS and FF after routing, flat timing | see the limits | not run yet | |
 
@@ -71,8 +72,8 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- The engine's static drop is over its share (1.07% against 0.6% in
-  `route-e8`). M5 straps at twice the density halved it in a placed trial but
+- The engine's static drop is over its share (0.79% against 0.6% in
+  `route-e9`). M5 straps at twice the density halved it in a placed trial but
   overflowed global routing (`runs/engine-clock-tree.rst`).
 - Engine utilization is 47.3% against 48%, and the engine's scan wiring is
   5.07% of its routed length against 5% (`route-e9`).
