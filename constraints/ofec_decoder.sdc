@@ -73,6 +73,20 @@ set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 
+# Scan inputs are sampled only while scan_en is high, and scan_out is driven by chain ends alone
+# (scripts/scan_select.tcl proves both on each level's layout), which the tester reads only in
+# shift. An engine's scan_out leaves its lockup latch at the falling edge, so the hop to the next
+# engine has half a core cycle, which only the 10 ns shift clock needs to meet.
+set scan_sinks [get_pins -quiet {*/SI u_engine_*/scan_in*}]
+if {[llength $scan_sinks]} {
+    lappend scan_sinks {*}[get_ports scan_out*]
+}
+if {[llength $scan_sinks] && $mode in {func bist}} {
+    set_false_path -to $scan_sinks
+} elseif {[llength $scan_sinks] && $mode eq "flow"} {
+    set_false_path -setup -to $scan_sinks
+}
+
 if {$mode eq "flow"} {
     # The flow leaves scan_en and test_mode free so that shift paths get hold repair. Both change only
     # between scan loads at the 10 ns test clock, so their setup is checked over ten core cycles.

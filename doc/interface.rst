@@ -47,6 +47,15 @@ scan_out           out    16       scan chain outputs
 ``scan_en`` and ``test_mode`` must be 0 in functional operation and during
 memory BIST.
 
+The scan ports matter only while shifting at the 10 ns test clock. With
+``scan_en`` at 0 every scan flop loads its functional input, so the top's
+constraints leave paths into scan inputs and out to ``scan_out`` untimed in
+the func and bist modes, and the flow checks only their hold. This covers the
+hop from one engine's lockup latch to the next engine, which has half a core
+cycle. ``scripts/scan_select.tcl`` shows on each level's layout that every SE
+pin is driven from ``scan_en`` through buffers alone, that the ``scan_in``
+ports reach scan inputs only and that ``scan_out`` is driven by chain ends.
+
 Port timing
 -----------
 

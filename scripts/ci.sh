@@ -41,6 +41,9 @@ engine_then_top() {
     ENGINE_WORK="$engine" scripts/ci_engine_place.sh &&
         make --no-print-directory -C tests/gate scan scan-break ENGINE_WORK="$engine" ENGINE_STAGE=3_3_place_gp \
             BUILD="$PWD/build/ci-sims" &&
+        SCAN_SELECT_ODB="$engine/results/asap7/ofec_engine/base/3_3_place_gp.odb" \
+            openroad -no_init -no_splash -threads 1 -exit scripts/scan_select.tcl &&
+        make --no-print-directory scan-select-break SCAN_SELECT_ENGINE="$engine/results/asap7/ofec_engine/base/3_3_place_gp.odb" &&
         make --no-print-directory engine-abstract ENGINE_WORK="$engine" ENGINE_ABSTRACT_SOURCE=3_3_place_gp &&
         make --no-print-directory early-top TOP_WORK="$PWD/build/ci-top" ENGINE_VIEWS="$engine/abstract" ENGINE_BUILD=build/ci-engine JOBS=4
 }
