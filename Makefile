@@ -72,12 +72,13 @@ sims-breaks:
 
 # Layout targets of each level, and their negative tests
 LAYOUT_STAGE ?= 6_final
+ENGINE_LAYOUT = $(if $(filter 6_final,$(LAYOUT_STAGE)),$(ENGINE_RELEASE),$(ENGINE_RESULTS))
 ENGINE_SCAN ?= $(ENGINE_WORK)/scan_figures.txt
 LAYOUT_TARGETS = openroad -no_init -no_splash -threads 1 -exit scripts/layout_targets.tcl
 
 .PHONY: engine-targets top-targets layout-targets-break
 engine-targets:
-	LAYOUT_ODB=$(ENGINE_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_SCAN_OUT=$(ENGINE_SCAN) $(LAYOUT_TARGETS)
+	LAYOUT_ODB=$(ENGINE_LAYOUT)/$(LAYOUT_STAGE).odb LAYOUT_SCAN_OUT=$(ENGINE_SCAN) $(LAYOUT_TARGETS)
 
 top-targets:
 	LAYOUT_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_ENGINE_SCAN=$(ENGINE_SCAN) $(LAYOUT_TARGETS)
@@ -86,7 +87,7 @@ layout-targets-break:
 	mkdir -p $(BUILD)/layout-targets-break
 	for test in engine:chain:scan_chains engine:slvt:slvt_share top:channel:channels top:missing:input; do \
 	    IFS=: read level broken check <<<"$$test"; \
-	    odb=$$([ $$level = engine ] && echo $(ENGINE_RESULTS) || echo $(TOP_RESULTS))/$(LAYOUT_STAGE).odb; \
+	    odb=$$([ $$level = engine ] && echo $(ENGINE_LAYOUT) || echo $(TOP_RESULTS))/$(LAYOUT_STAGE).odb; \
 	    [ $$broken = missing ] && odb=$(BUILD)/layout-targets-break/missing.odb; \
 	    log=$(BUILD)/layout-targets-break/$$broken.log; \
 	    status=0; LAYOUT_BREAK=$$([ $$broken = missing ] || echo $$broken) LAYOUT_ODB=$$odb \
@@ -97,10 +98,25 @@ layout-targets-break:
 	    echo "layout targets fail $$check on the broken $$level ($$broken), as they must"; \
 	done
 
+# Proof behind the scan exceptions of the top's constraints, on each level, and its negative test
+SCAN_SELECT = openroad -no_init -no_splash -threads 1 -exit scripts/scan_select.tcl
+SCAN_SELECT_ENGINE ?= $(ENGINE_LAYOUT)/$(LAYOUT_STAGE).odb
+.PHONY: scan-select scan-select-break
+scan-select:
+	SCAN_SELECT_ODB=$(SCAN_SELECT_ENGINE) $(SCAN_SELECT)
+	SCAN_SELECT_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb $(SCAN_SELECT)
+scan-select-break:
+	mkdir -p $(BUILD)
+	status=0; SCAN_SELECT_BREAK=1 SCAN_SELECT_ODB=$(SCAN_SELECT_ENGINE) $(SCAN_SELECT) >$(BUILD)/scan-select-break.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL scan_select: SE of" $(BUILD)/scan-select-break.log; then \
+	    echo "the scan select proof passed a flop whose SE is not scan_en"; exit 1; \
+	fi; \
+	echo "the scan select proof fails on a flop whose SE is not scan_en, as it must"
+
 # Flat timing of the top with six engines, and its negative test
 FLAT_STAGE ?= 6_final
 FLAT_TIMING = scripts/flat_timing.sh --top-netlist $(TOP_RESULTS)/$(FLAT_STAGE).v --top-spef $(TOP_RESULTS)/$(FLAT_STAGE).spef \
-    --engine-netlist $(ENGINE_RESULTS)/$(FLAT_STAGE).v --engine-spef $(ENGINE_RESULTS)/$(FLAT_STAGE).spef
+    --engine-netlist $(ENGINE_RELEASE)/$(FLAT_STAGE).v --engine-spef $(ENGINE_RELEASE)/$(FLAT_STAGE).spef
 
 .PHONY: flat-timing flat-timing-break
 flat-timing:
@@ -115,9 +131,11 @@ flat-timing-break:
 	echo "flat timing fails on a cut engine SPEF, as it must"
 
 # Every level from a clean checkout, then the sign-off command and the project's own checks
-.PHONY: print-top-results
+.PHONY: print-top-results print-engine-release
 print-top-results:
 	@echo $(TOP_RESULTS)
+print-engine-release:
+	@echo $(ENGINE_RELEASE)
 
 signoff:
 	JOBS=$(JOBS) scripts/signoff.sh

@@ -19,41 +19,58 @@ engine-place:
 	$(ENGINE_ORFS) place
 engine-cts:
 	$(ENGINE_ORFS) $(ENGINE_RESULTS)/4_1_cts.odb
-	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/cts_finish.tcl RUN_LOG_NAME_STEM=4_2_cts_finish
-engine-global-route:
+	$(MAKE) --no-print-directory $(ENGINE_RESULTS)/4_cts.odb
+engine-global-route: engine-cts
 	$(ENGINE_ORFS) grt
-engine-route:
+engine-route: engine-cts
 	$(ENGINE_ORFS) route
-engine-final:
+engine-final: engine-cts
 	$(ENGINE_ORFS) finish
 
-# Post-route ECO, in a flow variant of its own, then fill, reports and GDS
+# The flow's own tree step ends with 4_1_cts. The finish step writes 4_cts, which the stock flow
+# would otherwise copy from 4_1_cts.
+ENGINE_CTS_SCRIPTS = $(addprefix flow/ofec_engine/,cts_finish.tcl clock_balance.tcl clock_tree.tcl)
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/4_1_cts.odb $(ENGINE_CTS_SCRIPTS)
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/cts_finish.tcl RUN_LOG_NAME_STEM=4_2_cts_finish
+
+# The routed engine that the top, its views and the own checks use
+ENGINE_RELEASE = $(ENGINE_RESULTS)
+
+# Post-route ECO in a flow variant of its own, then fill, reports and GDS. Sign-off judges it
+# with -D results=$(ENGINE_ECO_RESULTS) until it replaces the release.
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/eco
 ECO_HOLD_MARGIN ?= 15
+ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_global_route.tcl)
 .PHONY: engine-eco
-engine-eco:
+engine-eco: engine-route
+	$(MAKE) --no-print-directory $(ENGINE_ECO_RESULTS)/6_final.gds
+ENGINE_ECO = $(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+$(ENGINE_ECO_RESULTS)/5_4_eco_clock.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_SCRIPTS)
 	mkdir -p $(ENGINE_ECO_RESULTS)
 	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_RESULTS)/5_route_base.odb
 	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO_RESULTS)/5_route.sdc
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/1_2_yosys.v
-	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ENGINE_ECO) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_STAGE=clock ECO_INPUT=5_route_base.odb ECO_OUTPUT=5_4_eco_clock.odb
+$(ENGINE_ECO_RESULTS)/5_route.odb: $(ENGINE_ECO_RESULTS)/5_4_eco_clock.odb
+	$(ENGINE_ECO) RUN_LOG_NAME_STEM=5_5_eco_timing ECO_STAGE=timing ECO_INPUT=5_4_eco_clock.odb ECO_OUTPUT=5_route.odb
+$(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Abstract views for the top, one session a corner
 ENGINE_ABSTRACT_SOURCE ?= 3_place
 ENGINE_ABSTRACT_DIR ?= $(ENGINE_WORK)/abstract
+ENGINE_ABSTRACT_RESULTS ?= $(if $(filter 6_final,$(ENGINE_ABSTRACT_SOURCE)),$(ENGINE_RELEASE),$(ENGINE_RESULTS))
 .PHONY: engine-abstract
 engine-abstract:
 	for corner in SS TT FF; do \
 	    $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	        ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb \
-	        ABSTRACT_SPEF=$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).spef ABSTRACT_DIR=$(ENGINE_ABSTRACT_DIR) \
+	        ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(ENGINE_ABSTRACT_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb \
+	        ABSTRACT_SPEF=$(ENGINE_ABSTRACT_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).spef ABSTRACT_DIR=$(ENGINE_ABSTRACT_DIR) \
 	        ABSTRACT_PROPAGATED=$(if $(filter 3_%,$(ENGINE_ABSTRACT_SOURCE)),0,1) || exit 1; \
 	done
 
 # Picture of the routed engine
-ENGINE_PICTURE_GDS ?= $(ENGINE_RESULTS)/6_final.gds
+ENGINE_PICTURE_GDS ?= $(ENGINE_RELEASE)/6_final.gds
 .PHONY: engine-picture
 engine-picture:
 	mkdir -p $(ENGINE_WORK)

@@ -31,16 +31,24 @@ step top-flow make --no-print-directory top-place-repair top-cts top-global-rout
 step signoff-engine signoff run signoff/ofec_engine.toml -j "$jobs" --out build/signoff/ofec_engine
 step signoff-top signoff run signoff/ofec_decoder.toml -j "$jobs" --out build/signoff/ofec_decoder
 
+# The engine's post-route ECO and its sign-off
+step engine-eco make --no-print-directory engine-eco
+step signoff-engine-eco signoff run signoff/ofec_engine.toml -D results=build/flow-engine/results/asap7/ofec_engine/eco \
+    -j "$jobs" --out build/signoff/ofec_engine_eco
+
 # The project's own checks, each with its negative test
 step engine-targets make --no-print-directory engine-targets
 step top-targets make --no-print-directory top-targets
 step layout-targets-break make --no-print-directory layout-targets-break
 step top-scan-chains-break make --no-print-directory top-scan-chains-break
+step scan-select make --no-print-directory scan-select
+step scan-select-break make --no-print-directory scan-select-break
 step flat-timing make --no-print-directory flat-timing
 step flat-timing-break make --no-print-directory flat-timing-break
 top_odb=$(make --no-print-directory -s print-top-results)/6_final.odb
-step sims make --no-print-directory -C tests/gate all scan-top power-logic ENGINE_STAGE=6_final TOP_ODB="$top_odb"
-step sims-breaks make --no-print-directory -C tests/gate breaks ENGINE_STAGE=6_final
+engine_odb=$(make --no-print-directory -s print-engine-release)/6_final.odb
+step sims make --no-print-directory -C tests/gate all scan-top power-logic ENGINE_STAGE=6_final ENGINE_ODB="$engine_odb" TOP_ODB="$top_odb"
+step sims-breaks make --no-print-directory -C tests/gate breaks ENGINE_STAGE=6_final ENGINE_ODB="$engine_odb"
 
 echo "signoff-steps: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,14 +5,10 @@ proc engine_insertion {lib_file kind} {
     set file [open $lib_file]
     set text [read $file]
     close $file
-    set start [string first "pin (core_clk)" $text]
-    if {$start < 0} {
-        set start [string first "pin(core_clk)" $text]
-    }
-    if {$start < 0} {
+    if {![regexp -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text span]} {
         error "no core_clk pin in $lib_file"
     }
-    set text [string range $text $start end]
+    set text [string range $text [lindex $span 0] end]
     set at [string first "timing_type : ${kind}_clock_tree_path" $text]
     if {$at < 0} {
         utl::warn FLW 720 "$lib_file gives core_clk no ${kind}_clock_tree_path, so its insertion delay is taken as 0."

@@ -6,7 +6,9 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/ofec_decoder/base
 ENGINE_VIEWS ?= $(ENGINE_ABSTRACT_DIR)
 TOP_ENGINE_LEF = $(TOP_WORK)/engine/ofec_engine.lef
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_decoder/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+# Results repeat exactly only at a fixed thread count
+TOP_CORES ?= 6
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_decoder/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
     ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_LEF=$(TOP_ENGINE_LEF)
 
 # Routing copy of the engine view, whose M6 obstruction the floorplan replaces
@@ -39,11 +41,11 @@ top-global-route:
 top-route:
 	$(TOP_ORFS) route
 top-final:
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) finish ENGINE_GDS=$(wildcard $(ENGINE_RELEASE)/6_final.gds)
 	$(MAKE) top-scan-chains TOP_SCAN_STAGE=6_final
 
 # Engine scan segments, traced from the engine database that the views come from
-ENGINE_SCAN_ODB ?= $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb
+ENGINE_SCAN_ODB ?= $(ENGINE_ABSTRACT_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb
 .PHONY: top-engine-chains
 top-engine-chains:
 	SCAN_CHAINS_ODB=$(ENGINE_SCAN_ODB) SCAN_CHAINS_OUT=$(ENGINE_VIEWS)/ofec_engine_scan_chains.txt \
