@@ -65,10 +65,15 @@ foreach inst $chain origin [dict get $column origins] {
 # The top reads a copy of the engine view without the M6 obstruction, because the global router
 # blocks the layer above a macro's highest obstruction and would leave no M7 over the engines. The
 # obstruction goes into the floorplan instead, ahead of the grid, so no M6 strap crosses an engine.
+# It stops 0.2 um inside the left and right edges: M6 line ends of the top's nets at the engines'
+# pins touched it there and stayed 33 violations through ten router passes. The engine's own M6
+# starts 1.08 um inside its edges.
 set m6 [[ord::get_db_tech] findLayer M6]
+set m6_inset [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
 foreach inst $chain {
   set box [$inst getBBox]
-  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $m6_inset}] [$box yMin] \
+    [expr {[$box xMax] - $m6_inset}] [$box yMax]
 }
 
 # Clock root keep-out

@@ -7,7 +7,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/ofec_decoder/base
 ENGINE_VIEWS ?= $(ENGINE_ABSTRACT_DIR)
 TOP_ENGINE_LEF = $(TOP_WORK)/engine/ofec_engine.lef
 # Results repeat exactly only at a fixed thread count
-TOP_CORES ?= 6
+TOP_CORES ?= 8
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_decoder/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
     ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_LEF=$(TOP_ENGINE_LEF)
 
