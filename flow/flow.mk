@@ -44,15 +44,13 @@ ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_gl
 .PHONY: engine-eco
 engine-eco: engine-route
 	$(MAKE) --no-print-directory $(ENGINE_ECO_RESULTS)/6_final.gds
-ENGINE_ECO = $(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-$(ENGINE_ECO_RESULTS)/5_4_eco_clock.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_SCRIPTS)
+$(ENGINE_ECO_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_SCRIPTS)
 	mkdir -p $(ENGINE_ECO_RESULTS)
 	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_RESULTS)/5_route_base.odb
 	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO_RESULTS)/5_route.sdc
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/1_2_yosys.v
-	$(ENGINE_ECO) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_STAGE=clock ECO_INPUT=5_route_base.odb ECO_OUTPUT=5_4_eco_clock.odb
-$(ENGINE_ECO_RESULTS)/5_route.odb: $(ENGINE_ECO_RESULTS)/5_4_eco_clock.odb
-	$(ENGINE_ECO) RUN_LOG_NAME_STEM=5_5_eco_timing ECO_STAGE=timing ECO_INPUT=5_4_eco_clock.odb ECO_OUTPUT=5_route.odb
+	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) FLOW_VARIANT=eco do-finish do-gds
 

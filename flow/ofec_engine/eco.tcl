@@ -1,9 +1,7 @@
-# Post-route ECO on the routed engine, in two stages: the clock tree's edits, then the port
-# registers and timing repair on parasitics extracted after them
+# Post-route ECO on the routed engine: clock tree edits, then slew, setup and hold repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set stage $::env(ECO_STAGE)
-load_design $::env(ECO_INPUT) 5_route.sdc
+load_design 5_route_base.odb 5_route.sdc
 source $::env(OFEC_FLOW)/ofec_engine/clock_tree.tcl
 
 set block [ord::get_db_block]
@@ -16,7 +14,7 @@ set_thread_count $::env(NUM_CORES)
 # Parasitics of the routed wires, at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
+set spef $::env(RESULTS_DIR)/5_route_base.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
@@ -24,248 +22,157 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 
-# Cells and clock pins before the ECO, to find what it changes
+# Cells before the ECO, to find what it changes
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set touched_nets {}
 set moved_cells {}
 
-if {$stage eq "clock"} {
-    remove_fillers
-    source $::env(OFEC_FLOW)/ofec_engine/pre_global_route.tcl
-    global_route -start_incremental
+remove_fillers
 
-    # Leaf buffers
-    # Leaves at the end of long tree wires see input slews up to 220 ps at SS and arrive up to 60 ps
-    # after the others. A repeater halfway along the wire sharpens the edge and brings them in.
-    set leaf_slew_limit 120.0
-    set repeaters 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [clock_driver $net]
-        if {$driver eq ""} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set leaf [$iterm getInst]
-            if {![string match clkbuf_leaf_* [$leaf getName]]} continue
-            set pin [get_pins [$leaf getName]/A]
-            set slew [get_property $pin slew_max_rise]
-            if {$slew <= $leaf_slew_limit} continue
-            lassign [$driver getLocation] driver_x driver_y
-            lassign [$leaf getLocation] leaf_x leaf_y
-            set location [list [expr {($driver_x + $leaf_x) / 2.0 / $dbu}] [expr {($driver_y + $leaf_y) / 2.0 / $dbu}]]
-            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin -location $location \
-                -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
-            set new_net [[$leaf findITerm A] getNet]
-            $new_net setSigType CLOCK
-            lappend touched_nets $net $new_net
-            puts [format "ECO: repeater ahead of %s, %.0f ps input slew" [$leaf getName] $slew]
-            incr repeaters
-        }
-    }
-
-    # Clock slew
-    # Leaves whose far registers slew over the limit get a buffer among those registers.
-    set clock_slew_limit 55.0
-    set clock_split_distance 10.0
-    set far_sinks [dict create]
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+# Leaf buffers
+# Leaves at the end of long tree wires see input slews up to 220 ps at SS and arrive up to 60 ps
+# after the others. A repeater halfway along the wire sharpens the edge and brings them in.
+set leaf_slew_limit 120.0
+set repeaters 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq ""} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set leaf [$iterm getInst]
+        if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+        set pin [get_pins [$leaf getName]/A]
         set slew [get_property $pin slew_max_rise]
-        if {$slew eq "INF" || $slew <= $clock_slew_limit} continue
-        dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    set split 0
-    dict for {name sinks} $far_sinks {
-        set net [$block findNet $name]
-        lassign [[clock_driver $net] getLocation] driver_x driver_y
-        set loads {}
-        set sum_x 0
-        set sum_y 0
-        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
-            set box [[sta::sta_to_db_pin $pin] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu < $clock_split_distance} continue
-            lappend loads $pin
-            incr sum_x $x
-            incr sum_y $y
-        }
-        if {[llength $loads] == 0} continue
-        set count [llength $loads]
-        set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location $location \
-            -buffer_name clock_eco_$split -net_name clock_eco_net_$split
-        set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        if {$slew <= $leaf_slew_limit} continue
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set location [list [expr {($driver_x + $leaf_x) / 2.0 / $dbu}] [expr {($driver_y + $leaf_y) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin -location $location \
+            -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+        set new_net [[$leaf findITerm A] getNet]
         $new_net setSigType CLOCK
-        lappend touched_nets $net $new_net
-        puts [format "ECO: %s split, %d far sinks on clock_eco_%d at (%.1f, %.1f)" $name $count $split {*}$location]
-        incr split
+        puts [format "ECO: repeater ahead of %s, %.0f ps input slew" [$leaf getName] $slew]
+        incr repeaters
     }
-
-    # Supply drop at row ends
-    # Where a row stops at a bank's halo, its rails are fed from one side only, up to 5 um from the
-    # last M2 to M5 via, and the clock buffers standing there dropped 5.5 mV against 4.2. Clock
-    # drivers whose rail resistance, counted as a length of rail, exceeds that of a cell midway
-    # between two straps move next to the nearest strap in their row.
-    set straps {}
-    foreach net_name {VDD VSS} {
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [$box getDY] < [$box getDX]} continue
-                if {[[$box getTechLayer] getName] eq "M5"} {
-                    lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
-                }
-            }
-        }
-    }
-    set straps [lsort -integer -unique $straps]
-    set feed_limit [expr {1.4 * $dbu}]
-    foreach inst [$block getInsts] {
-        set clock_driver 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                set clock_driver 1
-            }
-        }
-        if {!$clock_driver} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set row ""
-        foreach candidate [$block getRows] {
-            set row_box [$candidate getBBox]
-            if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= $x && $x <= [$row_box xMax]} {
-                set row $candidate
-                break
-            }
-        }
-        if {$row eq ""} continue
-        set left ""
-        set right ""
-        foreach strap $straps {
-            if {$strap < [$row_box xMin] || $strap > [$row_box xMax]} continue
-            if {$strap <= $x} { set left $strap }
-            if {$strap > $x && $right eq ""} { set right $strap }
-        }
-        if {$left ne "" && $right ne ""} {
-            set feed [expr {double($x - $left) * ($right - $x) / ($right - $left)}]
-        } elseif {$left ne "" || $right ne ""} {
-            set feed [expr {abs($x - ($left ne "" ? $left : $right))}]
-        } else {
-            set feed Inf
-        }
-        if {$feed <= $feed_limit} continue
-        set target [expr {$left ne "" && ($right eq "" || $x - $left < $right - $x) ? $left : $right}]
-        if {$target eq ""} continue
-        set site [[$row getSite] getWidth]
-        set new_x [expr {(($target - [$box getDX] / 2 - [$row_box xMin]) / $site) * $site + [$row_box xMin]}]
-        set old_x [$box xMin]
-        $inst setLocation $new_x [$box yMin]
-        lappend moved_cells $inst
-        puts [format "ECO: %s moved from x %.2f to %.2f, next to the strap at %.2f" [$inst getName] \
-            [expr {double($old_x) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($target) / $dbu}]]
-    }
-} else {
-    # Port registers
-    # Registers at the ports must arrive within 50 ps of their mean. A few sit on leaves that the tree
-    # builder reached late, so they move to the free net whose arrival is closest to a target: the mean
-    # for output registers, and 25 ps after it for input registers, whose input paths have no setup
-    # margin left for an earlier clock.
-    set port_skew_trim 30.0
-    set input_lag 25.0
-    set port_registers {}
-    foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
-        lappend port_registers $cell
-    }
-    set input_registers {}
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name in {core_clk ring_clk scan_en test_mode} || [string match scan_in* $name] || [string match *rst* $name]} continue
-        foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
-            lappend port_registers $cell
-            lappend input_registers [get_full_name $cell]
-        }
-    }
-    set port_arrivals {}
-    foreach cell [lsort -unique $port_registers] {
-        set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
-        if {$pin eq "" || [clock_root [[sta::sta_to_db_pin $pin] getNet]] ne "core_clk"} continue
-        lappend port_arrivals [list $pin [arrival $pin]]
-    }
-    set total 0.0
-    foreach entry $port_arrivals {
-        set total [expr {$total + [lindex $entry 1]}]
-    }
-    set port_mean [expr {$total / [llength $port_arrivals]}]
-    puts [format "ECO: %d port registers, mean clock arrival %.1f ps" [llength $port_arrivals] $port_mean]
-
-    # Nets that clock a gate or a bank take no register. The wire delay estimate holds for short
-    # wires only, so a register looks for nets within a radius of its place.
-    set clock_nets {}
-    set hold_buffers {}
-    set moved_registers {}
-    set clock_radius [expr {40 * $dbu}]
-    foreach candidate [free_clock_nets $block] {
-        set plain 1
-        foreach iterm [[lindex $candidate 0] getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [string match ICG* [$master getName]]} { set plain 0 }
-        }
-        if {$plain} { lappend clock_nets $candidate }
-    }
-    foreach entry $port_arrivals {
-        lassign $entry pin value
-        if {$value - $port_mean <= $port_skew_trim} continue
-        set clock_pin [sta::sta_to_db_pin $pin]
-        set target [expr {[get_full_name [get_cells -of_objects $pin]] in $input_registers ? $port_mean + $input_lag : $port_mean}]
-        lassign [[$clock_pin getInst] getLocation] x y
-        set ::free_nets {}
-        foreach candidate $clock_nets {
-            lassign $candidate net net_x net_y
-            if {abs($net_x - $x) + abs($net_y - $y) <= $clock_radius} { lappend ::free_nets $candidate }
-        }
-        lassign [nearest_arrival $x $y $target] net miss
-        set old [$clock_pin getNet]
-        if {$net eq "" || $net eq $old || $miss > $value - $target - 10.0} continue
-        disconnect_pin [get_nets -of_objects $pin] $pin
-        connect_pin [get_nets [$net getName]] $pin
-        lappend touched_nets $old $net
-        puts [format "ECO: %s from %s (%.1f ps) to %s, %.1f ps from the target %.1f" [get_full_name $pin] \
-            [$old getName] $value [$net getName] $miss $target]
-
-        # Hold buffers that the late clock needed on the data input are no longer needed.
-        lappend moved_registers [$clock_pin getInst]
-        set data [[$clock_pin getInst] findITerm D]
-        while {$data ne "NULL" && [$data getNet] ne "NULL"} {
-            set driver [clock_driver [$data getNet]]
-            if {$driver eq "" || ![regexp {^hold[0-9]+$} [$driver getName]]} break
-            lappend hold_buffers [$driver getName]
-            set data [$driver findITerm A]
-        }
-    }
-    if {[llength $hold_buffers]} {
-        remove_buffers {*}$hold_buffers
-        foreach inst $moved_registers {
-            lappend touched_nets [[$inst findITerm D] getNet]
-        }
-        puts "ECO: [llength $hold_buffers] hold buffers removed ahead of moved port registers"
-    }
-
-    # The incremental router starts after the buffers are gone, since it loses track of a net that
-    # remove_buffers merges (GRT-0703). Their wires go now.
-    foreach net [lsort -unique $touched_nets] {
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    remove_fillers
-    source $::env(OFEC_FLOW)/ofec_engine/pre_global_route.tcl
-    global_route -start_incremental
-
-    # Slew, capacitance, setup and hold
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+
+# Clock slew
+# Leaves whose far registers slew over the limit get a buffer among those registers.
+set clock_slew_limit 55.0
+set clock_split_distance 10.0
+set far_sinks [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "INF" || $slew <= $clock_slew_limit} continue
+    dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set split 0
+dict for {name sinks} $far_sinks {
+    set net [$block findNet $name]
+    lassign [[clock_driver $net] getLocation] driver_x driver_y
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu < $clock_split_distance} continue
+        lappend loads $pin
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {[llength $loads] == 0} continue
+    set count [llength $loads]
+    set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location $location \
+        -buffer_name clock_eco_$split -net_name clock_eco_net_$split
+    set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    $new_net setSigType CLOCK
+        puts [format "ECO: %s split, %d far sinks on clock_eco_%d at (%.1f, %.1f)" $name $count $split {*}$location]
+    incr split
+}
+
+# Supply drop at row ends
+# Where a row stops at a bank's halo, its rails are fed from one side only, up to 5 um from the
+# last M2 to M5 via, and the clock buffers standing there dropped 5.5 mV against 4.2. Clock
+# drivers whose rail resistance, counted as a length of rail, exceeds that of a cell midway
+# between two straps move next to the nearest strap in their row. Trunk buffers stay, since
+# their nets' non-default rules did not fit the global router again.
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getDY] < [$box getDX]} continue
+            if {[[$box getTechLayer] getName] eq "M5"} {
+                lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+set straps [lsort -integer -unique $straps]
+set feed_limit [expr {1.4 * $dbu}]
+foreach inst [$block getInsts] {
+    set clock_driver 0
+    set trunk 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
+        if {[$net getNonDefaultRule] ne "NULL"} { set trunk 1 }
+    }
+    if {!$clock_driver || $trunk} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row ""
+    foreach candidate [$block getRows] {
+        set row_box [$candidate getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= $x && $x <= [$row_box xMax]} {
+            set row $candidate
+            break
+        }
+    }
+    if {$row eq ""} continue
+    set left ""
+    set right ""
+    foreach strap $straps {
+        if {$strap < [$row_box xMin] || $strap > [$row_box xMax]} continue
+        if {$strap <= $x} { set left $strap }
+        if {$strap > $x && $right eq ""} { set right $strap }
+    }
+    if {$left ne "" && $right ne ""} {
+        set feed [expr {double($x - $left) * ($right - $x) / ($right - $left)}]
+    } elseif {$left ne "" || $right ne ""} {
+        set feed [expr {abs($x - ($left ne "" ? $left : $right))}]
+    } else {
+        set feed Inf
+    }
+    if {$feed <= $feed_limit} continue
+    set target [expr {$left ne "" && ($right eq "" || $x - $left < $right - $x) ? $left : $right}]
+    if {$target eq ""} continue
+    set site [[$row getSite] getWidth]
+    set new_x [expr {(($target - [$box getDX] / 2 - [$row_box xMin]) / $site) * $site + [$row_box xMin]}]
+    set old_x [$box xMin]
+    $inst setLocation $new_x [$box yMin]
+    lappend moved_cells $inst
+    puts [format "ECO: %s moved from x %.2f to %.2f, next to the strap at %.2f" [$inst getName] \
+        [expr {double($old_x) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($target) / $dbu}]]
+}
+
+# New clock nets get placement estimates, and every other net keeps its extracted parasitics.
+# Without estimates the repeaters' nets count no wire, and hold repair then saw the leaves behind
+# them 40 ps early and added 1,400 needless hold buffers.
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Slew, capacitance, setup and hold
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move in legalization.
 set changed {}
@@ -288,35 +195,17 @@ foreach inst $locked {
 }
 puts "ECO: [llength $changed] cells added or resized"
 
-# Wires of every net on a changed cell or a moved clock pin are routed again.
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        lappend touched_nets [$iterm getNet]
-    }
-}
-set rerouted 0
-foreach net [lsort -unique $touched_nets] {
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "ECO: $rerouted nets to route again"
-
-# The routed wires fill some gcells past the global router's capacity, where it spent over 15
-# minutes taking non-default rules off clock nets. The detailed router resolves what is left.
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-
-# The global router writes guides for every net, and the detailed router then routes every net again
-# over the old wires (750,000 violations). Only the nets without wires keep their guides.
+# Every net is routed again. Detailed routing of the changed nets alone stopped on the reloaded wires
+# (zero-length segments, then a crash in its connectivity check), and the incremental global router
+# lost track of nets whose buffers repair removed (GRT-0703).
 foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { $net clearGuides }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+source $::env(OFEC_FLOW)/ofec_engine/pre_global_route.tcl
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas
 
@@ -324,5 +213,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
