@@ -103,8 +103,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 
 # Final report and layout
 # Views of an engine that is not routed yet come without its layout, and the GDS then holds the
-# engines as empty cells.
+# engines as empty cells. The kit's banks have no layout at either level.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 ENGINE_GDS ?=
 export ADDITIONAL_GDS = $(ENGINE_GDS)
-export GDS_ALLOW_EMPTY = $(if $(ENGINE_GDS),,ofec_engine)
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(ENGINE_GDS),,|ofec_engine)

@@ -15,7 +15,7 @@ proc insert_clock_delay {net loads name} {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_DELAY_CELL)] $name]
-    set delayed [odb::dbNet_create $block $name]
+    set delayed [odb::dbNet_create $block ${name}_clock]
     $delayed setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
