@@ -6,7 +6,8 @@ Each run that decided something has a short record beside this table:
 synthesis-test-patterns.rst (``syn-e16``, ``syn-e8``), placement.rst
 (``place-e8``, ``syn-t1``, ``place-t1``), engine-route-first.rst
 (``route-e8``), engine-clock-tree.rst (``cts-t1``, ``cts-t2``, ``ir-t1``,
-``route-e9``), own-checks.rst (``own-p1``, ``grt-t2``) and mutants.rst.
+``route-e9``), own-checks.rst (``own-p1``, ``grt-t2``), top-route.rst
+(``route-t1``, ``flat-t1``), engine-eco.rst (``eco-e9``) and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
 
@@ -26,6 +27,10 @@ own-p1    both          placement     n/a     n/a     n/a            n/a        
 grt-t2    ofec_decoder  global route  -10.9   -16.7   +10.0          0          n/a      1,429 hold buffers, 13%         6c75cea
 route-e9  ofec_engine   global route  +0.8    0       +10.0          0          n/a      hold repair at GRT: 309 cells   5ceb0fd
 route-e9  ofec_engine   GDS           -37.2   -59.1   see sign-off   0          0        47.3%, 6.25% hold buffers       5ceb0fd
+eco-e9    ofec_engine   GDS           -110.7  -153.5  -27.7 (FF)     0          0        47.9%, 9.18% hold buffers       f485dd8
+route-t1  ofec_decoder  global route  +1.96   0       +10.0          0          n/a      119 hold buffers at GRT         e6918ed
+route-t1  ofec_decoder  GDS           -88.1   -954.8  -13.4 (scan)   0          0        12.2% hold buffers              e6918ed
+flat-t1   both          GDS           -285.6  -10914  -69.5 (scan)   n/a        n/a      skew 277.1 ps SS, 202.4 FF      e6918ed
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (*) The run used the RTL in the working tree shortly before commit

@@ -10,25 +10,27 @@ component codeword every 8 cycles with a Chase decoder. The top
 (`ofec_decoder`) adds framing, a configuration ring, an IEEE 1149.1 TAP and
 memory BIST for the 72 banks.
 
-<img src="runs/ofec_decoder_placed.png" width="240" alt="placed top level: six engines stacked in a column under a 50 um bump array">
+<img src="runs/ofec_decoder_routed.png" width="240" alt="routed top level: six engines stacked in a column under a 50 um bump array">
 
-The picture is the placed top (run `place-t1`): six engines stacked from the
+The picture is the routed top (run `route-t1`): six engines stacked from the
 bottom, the top's logic in the bottom strip, the left margin and the top strip,
-and the bump array with VDD (red) and VSS (blue) alternating.
+the core clock trunk (orange) and the bump array with VDD (red) and VSS (blue)
+alternating.
 
 ## Status
 
-This is the first full pass: every level is built by make from committed
-files, and the checks run on the real layout as far as it exists. Nothing is
-signed off. The engine is routed to GDS a second time with a balanced clock
-tree (`route-e9`: no router violation; sign-off passes drc, lvs, gatesim,
-equiv and crossings, and fails slack by 37.2 ps at SS on one collar's BIST
-compare and by 14.4 ps of hold at one scan input, clocks on port skew and
-clock slew, and electrical on 36 slew pins, with IR drop open and no
-recorded row yet; `signoff/pending`). The
-top has its clock trunk, scan threading and global routing on views of the
-placed engine (`grt-t2`), not yet its detailed routing. RTL freeze is not
-declared.
+This is the first full pass. Both levels are routed to GDS by make from
+committed files and have had a full `signoff run`; nothing is signed off. The
+engine (`route-e9`) passes drc, lvs, gatesim, equiv and crossings and misses
+slack, clocks, electrical and IR drop. The top, routed on the engine's views
+with no router violation (`route-t1`), passes lock, bench, coverage, grid,
+routing and constraints and misses slack, clocks, electrical, gatesim,
+parasitics and the engine's LEF (`runs/top-route.rst`). Every miss stands in
+`signoff/pending`. Flat timing, the top's scan shift and every own check ran
+on the routed databases. The RTL is frozen at commit `76b76af`: from here an
+RTL change needs a reason from a report, a review or a failing test, and the
+first such reason is listed under Open. The figures below come from the runs
+named in the table, recorded in `runs/runs.rst` with their commits.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,30 +43,32 @@ declared.
 | top's own cells | about 2,500 (estimate) | 2,375 | `syn-t1` |
 | engine setup slack, SS with OCV | 0 | -37.2 ps (sign-off) | `route-e9` |
 | engine hold slack, every corner | 0 | -14.4 ps at TT, -12.5 ps at FF (sign-off) | `route-e9` |
+| top setup / hold slack, own paths | 0 | -88.1 ps / -13.4 ps (sign-off) | `route-t1` |
+| every mode at SS and FF, flat timing | 0 | setup -285.6 ps (func, SS), hold -69.5 ps (scan, SS) | `flat-t1` |
+| skew over the core domain, flat | 100 ps | 277.1 ps at SS, 202.4 ps at FF | `flat-t1` |
 | engine clock arrivals, SS (registers) | 50 ps spread (plan) | 335 to 440 ps | `cts-t2` |
 | engine utilization (cells, taps, banks) | 48% | 47.3% routed | `route-e9` |
-| channels between engines | at most 10 um | 8.64 um | `grt-t2` |
-| SLVT share, engine / top | at most 28% | 11.4% routed / 7.4% | `route-e9`, `own-p1` |
-| hold-buffer area, engine / top | under 8% | 6.25% routed / 10.1% after the tree | `route-e9`, `own-p1` |
-| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `grt-t2` |
-| scan wiring, engine / block | under 5% | 5.07% routed / 5.92% (estimated) | `route-e9`, `own-p1` |
-| scan shift through every chain | exact | routed engine: 16 chains exact | `route-e9` |
+| channels between engines | at most 10 um | 8.64 um | `route-t1` |
+| SLVT share, engine / top | at most 28% | 11.4% / 7.0% | `route-e9`, `route-t1` |
+| hold-buffer area, engine / top | under 8% | 6.25% / 12.2% | `route-e9`, `route-t1` |
+| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t1` |
+| scan wiring, engine / block | under 5% | 5.07% / 5.77% of routed length | `route-e9`, `route-t1` |
+| scan shift through every chain | exact | engine and top netlists: 16 chains exact | `route-e9`, `route-t1` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cell | top RTL with six routed engine netlists: pass, 4 of 4 reported | `route-e9` |
+| BIST hand-off, final netlist | pass clean, report stuck cell | top and engine final netlists: pass, 4 of 4 reported at engine, bank and row | `route-t1` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1` |
 | engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.79% / 0.76% (sign-off) | `route-e9` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
-| every mode at SS and FF after routing, flat timing | see the limits | not run yet | |
 
-Runs are recorded in `runs/runs.rst`. The bench, mutant and coverage figures
-come from the RTL and testbench of commit `76b76af`; the others name their
-run and its commit there. The BER figures come from the model of `a289128`.
+The bench, mutant and coverage figures come from the RTL and testbench of
+commit `76b76af`; the others name their run, whose commit is in
+`runs/runs.rst`. The BER figures come from the model of `a289128`.
 
 Closed: specification, interface and review documents; bit-exact model with
 memory-map enumeration; full RTL of both levels; testbench with mutants and
-coverage in CI; TEST_PATTERNS set from synthesis; both levels through global
-routing; the project's own checks written, each seen to fail on a broken
-input.
+coverage in CI; both levels routed to GDS with a full sign-off run; the
+project's own checks, each seen to fail on a broken input; the scan paths'
+exceptions with their proof (`scripts/scan_select.tcl`).
 
 Open:
 - The decoder does not reach the 2.0e-2 threshold: the rate after six engines
@@ -72,24 +76,37 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- The engine's static drop is over its share (0.79% against 0.6% in
-  `route-e9`). M5 straps at twice the density halved it in a placed trial but
-  overflowed global routing (`runs/engine-clock-tree.rst`).
-- Engine utilization is 47.3% against 48%, and the engine's scan wiring is
-  5.07% of its routed length against 5% (`route-e9`).
-- The routed engine misses setup by 37.2 ps on a collar's BIST compare and
-  hold by up to 14.4 ps at one scan input; port registers spread 73.5 ps
-  from the mean (limit 50) and 26 clock pins slew 131 ps at TT (limit 60);
-  36 pins break the slew limit. The post-route ECO (`make engine-eco`) is
-  written but has not run.
-- The top's hold buffers are 10.1% of its own cell area, and its clock taps
-  spread more than the 30 and 20 ps of the plan (`grt-t2`).
-- The engine's registers still spread 105 ps at SS after the tree, against
-  the 50 ps that the plan gives an engine.
+- The top's gate-level runs of its synthesized netlist from random starts
+  (seeds 1 and 3, all ones) stop in the first cycle on the engines' bank
+  assertion: `window_reset_n` has no reset of its
+  own, so after power-up the engines can run one step from a random state
+  before their reset arrives. The fix is an RTL change (reset the register
+  from the synchronized core reset), the first one after freeze.
+- The routed top has clock delay buffers that share their names with their
+  nets, which makes its Verilog illegal (gatesim on the final netlist, 71
+  nets with partial parasitics). The flow names them apart now; the top
+  must be built again to show it.
+- The engine misses setup by 37.2 ps and hold by up to 14.4 ps, its port
+  registers spread 73.5 ps from the mean (limit 50), 26 clock pins slew over
+  60 ps, 36 pins break the slew limit and its drop is 0.79%. The post-route
+  ECO (`eco-e9`, `runs/engine-eco.rst`) brought the drop to 0.607% and the
+  clock slew to 6 pins, but its full re-route made setup, hold, slew and
+  port skew worse, so it is not the engine the top uses. Its clock edits
+  belong in the tree step.
+- The top misses setup by 88.1 ps on the BIST controller's address select,
+  its core reset misses removal by 59.1 ps in the scan modes, 66 ring clock
+  pins slew up to 229 ps and 40 pins break the slew limit.
+- Flat timing: the worst setup paths are the scan hops between engines, whose
+  exception at the engine's `scan_in` pin does not reach a flat netlist; the
+  core-domain skew is 277 ps at SS, against 100.
+- Engine utilization is 47.3% against 48%, and scan wiring is 5.07% of the
+  engine's and 5.77% of the block's routed length against 5%. The core is
+  sized for 20% growth where `route-e9` grew 18%; sizing for 16% and ordering
+  each chain by 2-opt (11% less hop length on the placed engine's flops) are
+  the next attempts, not yet run through the flow.
+- The top's hold buffers are 12.2% of its own cell area (582 on scan inputs
+  in the strips, 420 ahead of the engines' input buffers).
 - Six mutants survive, three a level (`runs/mutants.rst`).
-- Not run yet on routed databases: the top's routing and sign-off, flat
-  timing, the top's scan shift and the BIST run with the top's netlist. The
-  RTL is not frozen.
 
 ## Layout of the repository
 
@@ -122,11 +139,12 @@ numpy if they are missing and fails if any other tool is absent.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the top-level testbench through `signoff run --only lock,design,bench` |
 | `make mutants` | testbench and mutants at both levels |
-| `make engine-final`, `make engine-eco` | the engine to GDS, and the post-route ECO in the flow variant `eco` |
+| `make engine-final`, `make engine-eco` | the engine to GDS, and the post-route ECO in the flow variant `eco` (judged with `-D results=`) |
 | `make top-place-repair top-cts top-global-route top-route top-final` | the top, stage by stage, on the engine views |
 | `make sims`, `make sims-breaks` | four-state, scan shift, memory BIST and BIST power runs, and each on its broken input |
 | `make engine-targets top-targets`, `make layout-targets-break` | utilization, SLVT, hold buffers, chains, scan wiring, channels, and the negative tests |
 | `make flat-timing`, `make flat-timing-break` | flat timing of the top with six engines, every mode at SS and FF |
+| `make scan-select`, `make scan-select-break` | the proof behind the scan exceptions on both levels' layouts, and its negative test |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each and every own check |
 
 `build/` is where every result goes; make it a link to a folder outside the
