@@ -29,7 +29,7 @@ route-e9  ofec_engine   global route  +0.8    0       +10.0          0          
 route-e9  ofec_engine   GDS           -37.2   -59.1   see sign-off   0          0        47.3%, 6.25% hold buffers       5ceb0fd
 eco-e9    ofec_engine   GDS           -110.7  -153.5  -27.7 (FF)     0          0        47.9%, 9.18% hold buffers       f485dd8
 route-t1  ofec_decoder  global route  +1.96   0       +10.0          0          n/a      119 hold buffers at GRT         e6918ed
-route-t1  ofec_decoder  GDS           -88.1   -954.8  -13.4 (scan)   0          0        12.2% hold buffers              e6918ed
+route-t1  ofec_decoder  GDS           -88.1   -954.8  -13.4 (scan)   0          open     12.2% hold buffers              e6918ed
 flat-t1   both          GDS           -285.6  -10914  -69.5 (scan)   n/a        n/a      skew 277.1 ps SS, 202.4 FF      e6918ed
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 

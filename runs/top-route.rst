@@ -55,8 +55,10 @@ allowed empty at both levels.
 Results
 =======
 
-``signoff run`` in full on ``route-t1`` (log excerpts below; the run's
-verdict is in ``runs/runs.rst``):
+``signoff run`` in full on ``route-t1`` did not finish within the session:
+when it stopped, drc had checked 163 of its 437 windows, and ir, power,
+crossings, equiv, rtl, structure, levels, goals and record had not reported.
+The checks that had reported, from the run's log:
 
 ======================  ====================================================
 check                   result
@@ -65,7 +67,8 @@ lock, design, bench,    pass
 coverage, size,
 placement, grid,
 routing, corners, sdc,
-constrained, exceptions
+constrained,
+exceptions
 slack                   setup -88.1 ps at SS on the BIST controller's
                         address select (27 endpoints); removal -59.1 ps of
                         ``core_rst_n`` at its synchronizer in the scan
@@ -82,6 +85,12 @@ parasitics              71 of 6,190 nets have partial parasitics (the same
                         names)
 macros                  the engine's LEF differs on M6 from the routing copy
                         that the top was laid out with
+lvs, mutants            pass
+drc (163 of 437         119,224 markers, nearly all via rules of the top's
+windows)                grid and routing: V7.M8.AUX.2 (52,398), V4.M5.AUX.2
+                        (25,514), V6.M7.AUX.2 (18,999), V2.M3.AUX.2
+                        (11,040), V5.M6.AUX.2 (7,118), then spacing rules
+                        by the hundred
 ======================  ====================================================
 
 The own checks on ``route-t1``:

@@ -20,13 +20,15 @@ alternating.
 ## Status
 
 This is the first full pass. Both levels are routed to GDS by make from
-committed files and have had a full `signoff run`; nothing is signed off. The
-engine (`route-e9`) passes drc, lvs, gatesim, equiv and crossings and misses
-slack, clocks, electrical and IR drop. The top, routed on the engine's views
-with no router violation (`route-t1`), passes lock, bench, coverage, grid,
-routing and constraints and misses slack, clocks, electrical, gatesim,
-parasitics and the engine's LEF (`runs/top-route.rst`). Every miss stands in
-`signoff/pending`. Flat timing, the top's scan shift and every own check ran
+committed files; nothing is signed off. The engine (`route-e9`) has had a
+full `signoff run`: it passes drc, lvs, gatesim, equiv and crossings and
+misses slack, clocks, electrical and IR drop. The top, routed on the
+engine's views with no router violation (`route-t1`), passes lock, bench,
+coverage, mutants, lvs, grid, routing and constraints and misses slack,
+clocks, electrical, gatesim, parasitics, drc and the engine's LEF; its full
+run had not finished drc (163 of 437 windows) nor reported IR drop and a few
+other checks when the session stopped (`runs/top-route.rst`). Every miss
+stands in `signoff/pending`. Flat timing, the top's scan shift and every own check ran
 on the routed databases. The RTL is frozen at commit `76b76af`: from here an
 RTL change needs a reason from a report, a review or a failing test, and the
 first such reason is listed under Open. The figures below come from the runs
@@ -93,6 +95,10 @@ Open:
   clock slew to 6 pins, but its full re-route made setup, hold, slew and
   port skew worse, so it is not the engine the top uses. Its clock edits
   belong in the tree step.
+- The top's drc found 119,224 markers in the first 163 of 437 windows, nearly
+  all via rules of its grid and routing (V7.M8.AUX.2, V4.M5.AUX.2,
+  V6.M7.AUX.2, V2.M3.AUX.2, V5.M6.AUX.2). Its full sign-off run, IR drop
+  with the bumps included, is still to finish.
 - The top misses setup by 88.1 ps on the BIST controller's address select,
   its core reset misses removal by 59.1 ps in the scan modes, 66 ring clock
   pins slew up to 229 ps and 40 pins break the slew limit.
