@@ -76,8 +76,9 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 # Scan inputs are sampled only while scan_en is high, and scan_out is driven by chain ends alone
 # (scripts/scan_select.tcl proves both on each level's layout), which the tester reads only in
 # shift. An engine's scan_out leaves its lockup latch at the falling edge, so the hop to the next
-# engine has half a core cycle, which only the 10 ns shift clock needs to meet.
-set scan_sinks [get_pins -quiet {*/SI u_engine_*/scan_in*}]
+# engine has half a core cycle, which only the 10 ns shift clock needs to meet. The SI pins are
+# found at every level, since in a flat netlist the engine's scan_in pin is no endpoint.
+set scan_sinks [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_engine_*/scan_in*]]
 if {[llength $scan_sinks]} {
     lappend scan_sinks {*}[get_ports scan_out*]
 }

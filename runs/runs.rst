@@ -7,7 +7,7 @@ synthesis-test-patterns.rst (``syn-e16``, ``syn-e8``), placement.rst
 (``place-e8``, ``syn-t1``, ``place-t1``), engine-route-first.rst
 (``route-e8``), engine-clock-tree.rst (``cts-t1``, ``cts-t2``, ``ir-t1``,
 ``route-e9``), own-checks.rst (``own-p1``, ``grt-t2``), top-route.rst
-(``route-t1``, ``flat-t1``), engine-eco.rst (``eco-e9``) and mutants.rst.
+(``route-t1``, ``flat-t1``, ``flat-t2``), engine-eco.rst (``eco-e9``) and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
 
@@ -31,7 +31,12 @@ eco-e9    ofec_engine   GDS           -110.7  -153.5  -27.7 (FF)     0          
 route-t1  ofec_decoder  global route  +1.96   0       +10.0          0          n/a      119 hold buffers at GRT         e6918ed
 route-t1  ofec_decoder  GDS           -88.1   -954.8  -13.4 (scan)   0          open     12.2% hold buffers              e6918ed
 flat-t1   both          GDS           -285.6  -10914  -69.5 (scan)   n/a        n/a      skew 277.1 ps SS, 202.4 FF      e6918ed
+flat-t2   both          GDS           -88.1   -1142   -69.5 (scan)   n/a        n/a      SI pins excepted in flat too    (**)
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
+
+(**) ``flat-t2`` reads the databases of ``route-t1`` and ``route-e9`` with
+the constraints of the commit that records it, whose scan exception also
+names the SI pins inside the engines.
 
 (*) The run used the RTL in the working tree shortly before commit
 ``11c0e91``, whose decoder was still changing, so a rebuild at that commit

@@ -108,18 +108,20 @@ channels between engines                8.64 um                                 
 SLVT share, top                         7.0% of cells                             pass
 hold-buffer area, top                   12.17% (1,330 buffers)                    fail, 8%
 scan wiring, block with six engines     5.77% of routed length                    fail, 5%
-flat timing, func at SS                 setup -285.6 ps, hold +8.3 ps             fail
+flat timing, func at SS (``flat-t2``)   setup -88.1 ps, hold +8.3 ps              fail
 flat timing, scan modes                 hold -69.5 ps at SS, -42.1 ps at FF       fail
 core-domain skew, flat                  277.1 ps at SS, 202.4 ps at FF            fail, 100
 ======================================  ========================================  =======
 
 Of the top's hold buffers, 582 sit ahead of scan inputs in the strips' own
 chains, 420 ahead of the port buffers on the engines' inputs and 221 ahead
-of D pins. In flat timing every one of the 20 worst setup endpoints at SS
-is the first scan flop of an engine, reached from the previous engine's
-lockup latch: the top's constraints except that hop at the engine's
-``scan_in`` pin, which in a flat netlist is a hierarchical pin and not an
-endpoint. Flat timing also counts 97 clock drivers as partly annotated,
+of D pins. In the first flat run (``flat-t1``, setup -285.6 ps) every one of
+the 20 worst setup endpoints at SS was the first scan flop of an engine,
+reached from the previous engine's lockup latch: the top's constraints
+excepted that hop at the engine's ``scan_in`` pin, which in a flat netlist is
+a hierarchical pin and not an endpoint. With the SI pins named at every
+level (``flat-t2``) the worst path is the BIST controller's address select,
+as in the top's own sign-off, and five engines' collar compares follow. Flat timing also counts 97 clock drivers as partly annotated,
 because of the shared names above. The engines' registers and banks arrive
 from 507 to 783 ps at SS (the banks 60 ps ahead of the registers by design)
 and the top's from 693 to 744 ps.

@@ -46,8 +46,8 @@ named in the table, recorded in `runs/runs.rst` with their commits.
 | engine setup slack, SS with OCV | 0 | -37.2 ps (sign-off) | `route-e9` |
 | engine hold slack, every corner | 0 | -14.4 ps at TT, -12.5 ps at FF (sign-off) | `route-e9` |
 | top setup / hold slack, own paths | 0 | -88.1 ps / -13.4 ps (sign-off) | `route-t1` |
-| every mode at SS and FF, flat timing | 0 | setup -285.6 ps (func, SS), hold -69.5 ps (scan, SS) | `flat-t1` |
-| skew over the core domain, flat | 100 ps | 277.1 ps at SS, 202.4 ps at FF | `flat-t1` |
+| every mode at SS and FF, flat timing | 0 | setup -88.1 ps (func, SS), hold -69.5 ps (scan, SS) | `flat-t2` |
+| skew over the core domain, flat | 100 ps | 277.1 ps at SS, 202.4 ps at FF | `flat-t2` |
 | engine clock arrivals, SS (registers) | 50 ps spread (plan) | 335 to 440 ps | `cts-t2` |
 | engine utilization (cells, taps, banks) | 48% | 47.3% routed | `route-e9` |
 | channels between engines | at most 10 um | 8.64 um | `route-t1` |
@@ -102,9 +102,12 @@ Open:
 - The top misses setup by 88.1 ps on the BIST controller's address select,
   its core reset misses removal by 59.1 ps in the scan modes, 66 ring clock
   pins slew up to 229 ps and 40 pins break the slew limit.
-- Flat timing: the worst setup paths are the scan hops between engines, whose
-  exception at the engine's `scan_in` pin does not reach a flat netlist; the
-  core-domain skew is 277 ps at SS, against 100.
+- Flat timing misses setup by 88.1 ps on the same BIST controller paths and
+  hold by 69.5 ps in the scan modes, and the core-domain skew is 277 ps at SS
+  against 100. Its first run (`flat-t1`) also timed the scan hops between
+  engines, whose exception named only the engine's `scan_in` pin, which in a
+  flat netlist is no endpoint; the constraints now name the SI pins at every
+  level.
 - Engine utilization is 47.3% against 48%, and scan wiring is 5.07% of the
   engine's and 5.77% of the block's routed length against 5%. The core is
   sized for 20% growth where `route-e9` grew 18%; sizing for 16% and ordering
