@@ -423,7 +423,9 @@ the other two running. Every reset is asserted asynchronously and released
 through a two-flop synchronizer on its own clock, so the synchronized reset
 ends at the second rising edge at which the reset input is high. The core
 domain registers it once more before it reaches the window logic and the
-engines, so its internal reset ends at the third such edge.
+engines, so its internal reset ends at the third such edge. That register
+is cleared with the synchronizer, so the internal reset, too, starts as soon
+as the reset input falls.
 
 ===========  ===============================  ================================
 reset        seen at the ports while low      first cycles after release
@@ -463,10 +465,9 @@ dm_ready            0     0     0     0     0     1     1
 With ``dm_valid`` high after edge 5, the first word is taken at edge 6. A
 reset pulse shorter than one clock period still resets the whole core
 domain, because the synchronizer's flops clear asynchronously. Counting the
-first edge after such a pulse as edge 1, ``dm_ready`` may still be high after
-edge 1 and ``fr_valid`` may carry old words up to edge 3, since the output
-stage takes its reset two registers later; ``dm_ready`` is low after edges 2
-to 4 and high after edge 5. A
+first edge after such a pulse as edge 1, ``dm_ready`` is low after edges 1
+to 4 and high after edge 5, and ``fr_valid`` may carry old words up to
+edge 3, since the output stage takes its reset two registers later. A
 word whose handshake completes at the first edge with ``core_rst_n`` low is
 dropped with the blocks in flight.
 

@@ -59,12 +59,17 @@ module ofec_decoder (
     );
 
     // The window logic and the engines are reset by a core reset and by the
-    // clears at either end of a BIST pass.
+    // clears at either end of a BIST pass. The core reset clears this register
+    // at once, so that the engines see their reset from power-up on and take
+    // no step from the state they wake in.
     wire bist_clear;
     reg  window_reset_n;
 
-    always @(posedge core_clk) begin
-        window_reset_n <= core_reset_n & ~bist_clear;
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            window_reset_n <= 1'b0;
+        else
+            window_reset_n <= ~bist_clear;
     end
 
     // input stage and framing

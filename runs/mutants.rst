@@ -2,10 +2,13 @@
 Mutants survivors
 ==================
 
-The mutants check of both levels (``make mutants``) passes its bars, with
-the same survivors with the RTL and testbench of commit ``76b76af``. Each
-survivor of the first runs was answered with a better test where the ports
-can show the change, and the rest are listed here with the reason.
+The mutants check of both levels passes its bars. The top's figures come
+from the RTL and testbench of the working tree after commit ``23a1e9b``,
+checked with ``signoff run`` on ``signoff/ofec_decoder.toml`` (lock, design,
+bench, mutants and coverage). The engine's come from commit ``76b76af``
+(``make mutants``). Each survivor of the first runs was answered with a
+better test where the ports can show the change, and the rest are listed
+here with the reason.
 
 ========  ==============================  =============================
 level     all modules (bar 26 of 30)      control logic (bar 14 of 20)
@@ -16,11 +19,12 @@ engine    29 of 30                        18 of 20
 
 Tests added for survivors: status registers of every node read sixteen times
 after the clean run with the ring clock 0.3% off ten core periods (a status
-snapshot bit), a core reset shorter than one clock period (the reset
-synchronizer's second stage), a BIST pass aborted in its first core cycles
-(the clear at an early abort), and blocks with two marked errors a codeword
-whose flip counts are read from every engine (the engine's status count and
-the status acknowledge synchronizer).
+snapshot bit), a core reset shorter than one clock period with ``dm_ready``
+checked low from the first edge after it (the reset synchronizer's second
+stage, which shows only at that edge), a BIST pass aborted in its first core
+cycles (the clear at an early abort), and blocks with two marked errors a
+codeword whose flip counts are read from every engine (the engine's status
+count and the status acknowledge synchronizer).
 
 Survivors that remain:
 

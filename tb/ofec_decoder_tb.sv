@@ -1306,13 +1306,13 @@ module ofec_decoder_tb;
     wait_fed(4 * WORDS_PER_BLOCK + 211);
 
     // Reset pulse that no clock edge samples, with every engine draining.
-    // Counting the first edge after it as edge 1, the internal reset is
-    // asserted after edge 1, so dm_ready is low after edges 2 to 4.
+    // Counting the first edge after it as edge 1, dm_ready is low after
+    // edges 1 to 4 and high after edge 5, because the internal reset is
+    // cleared together with the synchronizer.
     @(posedge core_clk);
     #(0.3 * period_ns) core_rst_n = 1'b0;
     #(0.4 * period_ns) core_rst_n = 1'b1;
-    @(posedge core_clk);
-    for (int edge_number = 2; edge_number <= 5; edge_number++) begin
+    for (int edge_number = 1; edge_number <= 5; edge_number++) begin
       @(posedge core_clk);
       #(0.5 * period_ns);
       if (dm_ready !== (edge_number == 5))
