@@ -112,8 +112,17 @@ module ofec_address_gen (
         end
     end
 
+    // The check starts with the first reset, since the flops wake up with
+    // any step and addresses, which the reset then clears.
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && step) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+        if (reset_seen && rst_n && step) begin
             assert (!bank_shared) else $error("two accesses to one bank in a step");
         end
     end
@@ -123,7 +132,7 @@ module ofec_address_gen (
     wire [9:0] loop_length = stream_word[10*FIRST +: 10] - stream_word[10*WRITE +: 10] + 10'd7;
 
     always @(posedge clk) begin
-        if (rst_n && step && (stream_word[10*WRITE +: 3] == 3'd7)) begin
+        if (reset_seen && rst_n && step && (stream_word[10*WRITE +: 3] == 3'd7)) begin
             assert (loop_length < 10'd40) else $error("codeword loop of %0d steps", loop_length);
         end
     end

@@ -264,11 +264,19 @@ module ofec_chase #(
     );
 
     // Schedule checks
+    // They start with the first reset, since the flops wake up in any state.
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && step && front_valid) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+        if (reset_seen && rst_n && step && front_valid) begin
             assert (first_beat == beat + 3'd1);
         end
-        if (rst_n && step && record_load && copy_valid) begin
+        if (reset_seen && rst_n && step && record_load && copy_valid) begin
             assert (second_beat == 3'd0);
         end
     end
