@@ -60,7 +60,7 @@ mutants:
 ENGINE_BUILD ?= build/flow-engine
 
 early-top: top-synth
-	signoff run signoff/ofec_decoder.toml -D engine_build=$(ENGINE_BUILD) --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(BUILD)/signoff/early-top
+	signoff run signoff/ofec_decoder.toml -D engine_build=$(ENGINE_BUILD) -D top_build=$(TOP_WORK) --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(BUILD)/signoff/early-top
 
 # The project's own simulations: four-state RTL run, scan shift, memory BIST on gate-level
 # engines and BIST power, each also on its broken input

@@ -2,9 +2,10 @@
 include = ["signoff/ofec_decoder.limits.toml", "flow/ofec_decoder/bumps.toml"]
 design = "design.json"
 
-# The engine's build; CI points it at its own with -D engine_build=...
+# The engine's and the top's builds; CI points them at its own with -D engine_build=... -D top_build=...
 [vars]
 engine_build = "build/flow-engine"
+top_build = "build/flow-top"
 
 [files]
 synth = "build/flow-top/results/asap7/ofec_decoder/base/1_2_yosys.v"
@@ -38,15 +39,19 @@ input_pct = [0.0, 40.0]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The top is laid out with a routing copy of the engine's view that has no M6 obstruction, because
+# the global router blocks the layer above a macro's highest obstruction and M7 must cross the
+# engines. The floorplan draws an M6 obstruction over each engine instead, 0.2 um inside its side
+# edges. The copy differs from the view in nothing else.
 [[macro]]
 name = "ofec_engine"
-lef = "$engine_build/abstract/ofec_engine.lef"
+lef = "$top_build/engine/ofec_engine.lef"
 gds = "$engine_build/results/asap7/ofec_engine/base/6_final.gds"
 lib = { slow = "$engine_build/abstract/ofec_engine_SS.lib", typical = "$engine_build/abstract/ofec_engine_TT.lib", fast = "$engine_build/abstract/ofec_engine_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_engine_*/scan_in*"]
 stage = "layout"
 reason = "scan flops, chain stitching through the engines and lockup latches are added in the floorplan and placement steps"
 

@@ -91,6 +91,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Routing detours added up to 170 ps of slew on the ring and framing status nets (route-t2).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export TOP_CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \

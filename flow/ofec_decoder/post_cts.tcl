@@ -238,6 +238,113 @@ dict for {branch count} $inserted {
 }
 report_branch_arrivals [branch_arrivals]
 
+# Core reset delay
+# In the scan modes the tester drives core_rst_n against the core clock's mean arrival, and the reset
+# synchronizer, clocked about 100 ps later in the bottom strip, missed removal by 59 ps at SS and
+# 51 ps at FF in route-t1. Repair does not fix removal, so a fixed chain of buffers follows the port's
+# input buffer. In the functional modes the port has a whole period to its synchronizer.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm core_rst_n] getNet]
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { set input_buffer [$iterm getInst] }
+}
+set reset_net [[$input_buffer findITerm Y] getNet]
+set reset_loads {}
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend reset_loads $iterm }
+}
+set chain_net $reset_net
+set reset_delays {}
+for {set stage 1} {$stage <= 6} {incr stage} {
+    set name core_reset_delay_$stage
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set next [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation {*}[$input_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend reset_delays $name
+    set chain_net $next
+}
+foreach iterm $reset_loads {
+    $iterm disconnect
+    $iterm connect $chain_net
+}
+global_connect
+set_dont_touch [get_cells $reset_delays]
+puts "Core reset delay: [llength $reset_delays] buffers ahead of [llength $reset_loads] loads"
+
+# Window reset register on the root of the core reset
+# window_reset_n stands beside the synchronizer, but placement buffered the core reset net as one tree
+# over both strips, and its reset pin hung on a branch that went 190 um up the margin and back (its
+# recovery missed by 38 ps at SS in route-t2). The pin moves to the net that drives that tree.
+foreach inst [$block getInsts] {
+    if {[string match {window_reset_n*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set window_register $inst
+    }
+}
+set window_pin [$window_register findITerm RESETN]
+set root [$window_pin getNet]
+while {1} {
+    set driver ""
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set root [[$driver findITerm A] getNet]
+}
+if {$root ne [$window_pin getNet]} {
+    $window_pin disconnect
+    $window_pin connect $root
+}
+puts "window_reset_n reset pin on net [$root getName]"
+
+# Ring and TAP leaves beside their registers
+# The tree builder grows one tree over the ring registers of both strips and the engines' ring pins,
+# so some of its leaf drivers stand in the middle of the column, up to 100 um from the registers that
+# they drive (229 ps of clock slew in route-t1). Such a driver moves to its registers, and the long
+# wire comes before it, where only its own input loads it.
+set leaf_moves 0
+foreach port {ring_clk tck} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set driver ""
+        set registers {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$master isSequential] && ![$master isBlock]} {
+                lappend registers [$iterm getInst]
+            } elseif {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+                set output [[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $registers] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach register $registers {
+            lassign [$register getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $registers]}]
+        set y [expr {$sum_y / [llength $registers]}]
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 20000} {
+            $driver setLocation $x $y
+            incr leaf_moves
+        }
+    }
+}
+puts "Ring and TAP leaf drivers moved to their registers: $leaf_moves"
+detailed_placement
+estimate_parasitics -placement
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(OFEC_ROOT)/constraints/ofec_decoder.sdc

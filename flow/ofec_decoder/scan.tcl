@@ -135,6 +135,8 @@ proc drop_unloaded {net} {
 # The port's buffer, fed by a fresh net, with any tie on the port removed first
 proc output_port_buffer {name location} {
     set block [ord::get_db_block]
+    # Names without brackets, which the parasitics readers do not match once escaped
+    set plain [string map {"\[" _ "\]" ""} $name]
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
     set driver ""
@@ -151,7 +153,7 @@ proc output_port_buffer {name location} {
     if {[llength [$net getITerms]] > 0 || [$net getName] ne $name} {
         # Shared with other constants, or with other ports: the port gets a net of its own.
         $bterm disconnect
-        set net [odb::dbNet_create $block "${name}_port"]
+        set net [odb::dbNet_create $block "${plain}_port"]
         $bterm connect $net
         if {$driver ne ""} {
             set tie [$driver getInst]
@@ -162,7 +164,7 @@ proc output_port_buffer {name location} {
             }
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${plain}_buffer"]
     [$buffer findITerm Y] connect $net
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED

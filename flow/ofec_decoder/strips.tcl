@@ -65,6 +65,75 @@ foreach inst [$block getInsts] {
 }
 puts "Moved [llength $moved] registers and clock gates into the strips"
 
+# Tie cells follow their registers
+# Each register's unused set or reset pin has a tie cell of its own beside the register, which the
+# move above would leave up to 300 um away (0.81 ns of slew on the TAP's set pins in route-t1).
+set ties 0
+foreach inst $moved {
+  lassign [$inst getOrigin] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      if { $tie != $inst && [string match TIE* [[$tie getMaster] getName]] } {
+        $tie setLocation $x $y
+        incr ties
+      }
+    }
+  }
+}
+puts "Moved $ties tie cells with their registers"
+
+# BIST controller logic
+# The controller picks one engine's result through a mux whose inputs lie along the column. Left to
+# the placer, the mux and the result decode spread up the margin, so the select went up the column
+# and the result came back down (88 ps over at sign-off in route-t1). The fan-in cones of its
+# registers go into the bottom strip, and each engine's result then comes down once.
+set cone {}
+set pending {}
+foreach inst [$block getInsts] {
+  if { [string match u_bist_control.* [$inst getName]] && [[$inst getMaster] isSequential] } {
+    set data [$inst findITerm D]
+    if { $data ne "NULL" } { lappend pending $data }
+  }
+}
+while { [llength $pending] } {
+  set pending [lassign $pending iterm]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if { ![$driver isOutputSignal] } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isSequential] || [string match TIE* [$master getName]]
+         || [dict exists $cone $inst] } {
+      continue
+    }
+    dict set cone $inst 1
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] } { lappend pending $input }
+    }
+  }
+}
+set bist_cells 0
+foreach inst [dict keys $cone] {
+  lassign [$inst getOrigin] x y
+  if { $y >= $lowest } {
+    $inst setLocation $x $bottom_middle
+    $inst setPlacementStatus FIRM
+    lappend moved $inst
+    incr bist_cells
+  }
+}
+puts "Moved $bist_cells of [dict size $cone] cells in the BIST controller's fan-in cones into the bottom strip"
+
 if { [llength $moved] > 0 } {
   global_placement -incremental -density [place_density_with_lb_addon] \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \

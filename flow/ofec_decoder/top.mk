@@ -22,7 +22,7 @@ top-synth: $(TOP_ENGINE_LEF)
 	$(TOP_ORFS) synth
 top-floorplan: $(TOP_ENGINE_LEF)
 	$(TOP_ORFS) floorplan
-top-place:
+top-place: $(TOP_ENGINE_LEF)
 	$(TOP_ORFS) place
 
 # The strips' long paths to the engines need the placer's timing repair, and the clock tree starts
