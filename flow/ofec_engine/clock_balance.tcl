@@ -4,8 +4,10 @@
 # leaf's other sinks runs up to 120 ps late, and gates next to the root run up to 60 ps early, while
 # the registers inside each gated branch agree within 15 ps. Each late gate is moved to the free net
 # whose arrival fits best, once, and each early gate gets delay buffers on its clock input, until
-# every branch's mean arrival at the slow corner lies within a tolerance of the free flops' median
-# before balancing.
+# every branch's mean arrival at the slow corner lies within a tolerance of the free flops' median.
+# The median is taken again each round, since the moved gates load the free nets: with the first
+# round's median kept as the target, the free flops ended 26 ps after the gated branches,
+# and hold repair at global routing then started from -91 ps on over a thousand scan hops.
 # Sourced from cts_finish.tcl, whose procedures and free net list it uses.
 
 set balance_tolerance 12.0
@@ -31,9 +33,7 @@ for {set round 1} {$round <= 6} {incr round} {
             dict lappend branches [$gate getName] $value
         }
     }
-    if {$round == 1} {
-        set target [median $free]
-    }
+    set target [median $free]
 
     set moved 0
     set delayed 0
@@ -80,7 +80,7 @@ for {set round 1} {$round <= 6} {incr round} {
             incr delayed
         }
     }
-    puts [format "Clock balance round %d: free flops' median %.1f ps against %.1f, %d gates moved, %d delay buffers" \
-        $round [median $free] $target $moved $delayed]
+    puts [format "Clock balance round %d: free flops' median %.1f ps, %d gates moved, %d delay buffers" \
+        $round $target $moved $delayed]
     if {$moved == 0 && $delayed == 0} break
 }

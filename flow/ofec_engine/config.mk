@@ -38,7 +38,7 @@ export SYNTH_ARGS = -noabc
 
 # Floorplan
 export ENGINE_UTILIZATION = 48
-export ENGINE_GROWTH = 1.20
+export ENGINE_GROWTH = 1.16
 export ENGINE_ASPECT = 4.5
 export PRE_FLOORPLAN_TCL = $(OFEC_FLOW)/ofec_engine/size.tcl
 export POST_FLOORPLAN_TCL = $(OFEC_FLOW)/ofec_engine/post_floorplan.tcl

@@ -1,4 +1,4 @@
-# Clock tree finish: banks onto the built tree, branches balanced, then port budgets and repair
+# Clock tree finish: banks onto the built tree, branches balanced, clock edits, then port budgets and repair
 
 # This runs in a session of its own after the tree step, because the estimator stopped with an
 # inconsistent parasitics state (EST-0104) at its first call in the tree step's session.
@@ -67,6 +67,242 @@ foreach entry $bank_drivers {
     incr bank_index
 }
 
+# Leaf repeaters
+# Leaves at the end of long tree wires saw 150 to 220 ps input slew once routed and clocked their
+# port registers up to 70 ps late. A repeater halfway along the wire sharpens the edge. The
+# placement estimate reads these slews about a quarter low, so the limit here is 100 ps.
+estimate_parasitics -placement
+set leaf_slew_limit 100.0
+set slow_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq ""} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set leaf [$iterm getInst]
+        if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+        set slew [get_property [get_pins [$leaf getName]/A] slew_max_rise]
+        if {$slew > $leaf_slew_limit} { lappend slow_leaves [list $leaf $driver $slew] }
+    }
+}
+set repeaters 0
+foreach entry $slow_leaves {
+    lassign $entry leaf driver slew
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set location [list [expr {($driver_x + $leaf_x) / 2.0 / $dbu}] [expr {($driver_y + $leaf_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$leaf getName]/A] -location $location \
+        -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+    [[$leaf findITerm A] getNet] setSigType CLOCK
+    puts [format "Repeater ahead of %s, %.0f ps input slew" [$leaf getName] $slew]
+    incr repeaters
+}
+
+# Port registers
+set port_cells [concat \
+    [get_fanout -from [get_ports {win_in_* bist_start}] -flat -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {win_out_* bist_done bist_fail*}] -flat -startpoints_only -only_cells]]
+set port_registers {}
+foreach pin [get_pins -of_objects $port_cells -filter "is_clock==1"] {
+    lappend port_registers [[[sta::sta_to_db_pin $pin] getInst] getName]
+}
+set port_registers [lsort -unique $port_registers]
+
+# Far registers
+# Registers 20 to 40 um from their leaf buffer slewed over the 60 ps clock limit at TT once routed.
+# Each leaf with such registers gets a buffer among them. Port registers are left out, because
+# the extra stage clocked the far input registers up to 77 ps after the port mean in a trial.
+estimate_parasitics -placement
+set clock_slew_limit 40.0
+set clock_split_distance 10.0
+set far_sinks [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getName] in $port_registers} continue
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "INF" || $slew <= $clock_slew_limit} continue
+    dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set split 0
+dict for {name sinks} $far_sinks {
+    set net [$block findNet $name]
+    lassign [[clock_driver $net] getLocation] driver_x driver_y
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getInst] getName] in $port_registers} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu < $clock_split_distance} continue
+        lappend loads $pin
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {[llength $loads] == 0} continue
+    set count [llength $loads]
+    set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location $location \
+        -buffer_name clock_split_$split -net_name clock_split_net_$split
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    puts [format "%s split, %d far sinks on clock_split_%d at (%.1f, %.1f)" $name $count $split {*}$location]
+    incr split
+}
+
+# Delay buffers
+proc delay_clock_pin {pin count prefix} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::delay_buffer -load_pins $pin -location $location \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+        [$iterm getNet] setSigType CLOCK
+    }
+}
+set ::delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 18.0
+
+# Register arrivals by instance
+proc register_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set value [arrival $pin]
+        if {$value ne ""} { dict set arrivals [$inst getName] [list $pin $value] }
+    }
+    return $arrivals
+}
+
+# BIST compare
+# A collar's read registers sit below a clock gate and reached the compare 92 ps after the free
+# mismatch register once routed, where this estimate puts them 22 ps after it, which cost the
+# compare 37 ps of setup at SS. The mismatch register is clocked 40 ps after the read registers'
+# mean instead. Its own paths into the sequencer had over 200 ps to spare.
+set compare_offset 40.0
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set compare_index 0
+dict for {name entry} $arrivals {
+    if {![regexp {^(collars\\\[[0-9]+\\\]\.collar)\.mismatch} $name -> collar]} continue
+    lassign $entry pin value
+    set read {}
+    dict for {other other_entry} $arrivals {
+        if {[string first $collar.read_data $other] == 0} { lappend read [lindex $other_entry 1] }
+    }
+    if {[llength $read] == 0} continue
+    set lag [expr {[tcl::mathop::+ {*}$read] / [llength $read] - $value}]
+    set count [expr {int(round(($lag + $compare_offset) / $delay_step))}]
+    puts [format "%s: read registers %.1f ps after the compare, %d delay buffers" $collar $lag [expr {max($count, 0)}]]
+    if {$count > 0} {
+        delay_clock_pin $pin $count clock_compare_$compare_index
+    }
+    incr compare_index
+}
+
+# Port balance
+# Early port registers get delay buffers on their clock pins until each lies within 15 ps of the
+# port mean at SS. That leaves room for the 25 to 30 ps by which routed arrivals moved from the
+# estimate in the last route.
+set port_tolerance 15.0
+set port_delays 0
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+    set values {}
+    foreach name $port_registers {
+        if {[dict exists $arrivals $name]} { lappend values [lindex [dict get $arrivals $name] 1] }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set early 0
+    set late 0
+    foreach name $port_registers {
+        if {![dict exists $arrivals $name]} continue
+        lassign [dict get $arrivals $name] pin value
+        if {$value > $mean + $port_tolerance} { incr late }
+        if {$value >= $mean - $port_tolerance} continue
+        delay_clock_pin $pin [expr {max(1, int(round(($mean - $value) / $delay_step)))}] clock_port_$port_delays
+        incr port_delays
+        incr early
+    }
+    puts [format "Port registers round %d: %d registers, mean %.1f ps, %.1f to %.1f, %d early delayed, %d late" \
+        $round [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $early $late]
+    if {$early == 0} break
+}
+
+# Clock drivers at row ends
+# Where a row stops at a bank's halo, its rails are fed from one side only, up to 5 um from the
+# last M2 to M5 via, and the clock buffers there drew the worst static drop. Clock drivers whose
+# rail feed, counted as a length of rail, exceeds that of a cell midway between two straps move
+# next to the nearest strap in their row. Nothing is routed yet, so trunk buffers move too.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getDY] < [$box getDX]} continue
+            if {[[$box getTechLayer] getName] eq "M5"} {
+                lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+set straps [lsort -integer -unique $straps]
+set feed_limit [expr {1.4 * $dbu}]
+set moved_drivers {}
+foreach inst [$block getInsts] {
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
+    }
+    if {!$clock_driver || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row ""
+    foreach candidate [$block getRows] {
+        set row_box [$candidate getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= $x && $x <= [$row_box xMax]} {
+            set row $candidate
+            break
+        }
+    }
+    if {$row eq ""} continue
+    set left ""
+    set right ""
+    foreach strap $straps {
+        if {$strap < [$row_box xMin] || $strap > [$row_box xMax]} continue
+        if {$strap <= $x} { set left $strap }
+        if {$strap > $x && $right eq ""} { set right $strap }
+    }
+    if {$left ne "" && $right ne ""} {
+        set feed [expr {double($x - $left) * ($right - $x) / ($right - $left)}]
+    } elseif {$left ne "" || $right ne ""} {
+        set feed [expr {abs($x - ($left ne "" ? $left : $right))}]
+    } else {
+        continue
+    }
+    if {$feed <= $feed_limit} continue
+    set target [expr {$left ne "" && ($right eq "" || $x - $left < $right - $x) ? $left : $right}]
+    set site [[$row getSite] getWidth]
+    set new_x [expr {(($target - [$box getDX] / 2 - [$row_box xMin]) / $site) * $site + [$row_box xMin]}]
+    set old_x [$box xMin]
+    $inst setLocation $new_x [$box yMin]
+    lappend moved_drivers $inst
+    puts [format "%s moved from x %.2f to %.2f, next to the strap at %.2f" [$inst getName] \
+        [expr {double($old_x) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($target) / $dbu}]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Clock edits: $repeaters repeaters, $split split leaves, $compare_index compare registers, $port_delays port registers delayed, [llength $moved_drivers] drivers moved"
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(OFEC_ROOT)/constraints/ofec_engine.sdc
@@ -76,6 +312,29 @@ report_clock_skew
 
 # Setup and hold repair at both corners
 repair_timing_helper
+
+# Scan inputs
+# A scan input reaches its first flop through the port buffer alone, so its hold rests on where
+# that flop's clock lands against the port mean. The last route read 28 ps less hold there at
+# sign-off than here, so these paths get delay up to 35 ps of hold slack.
+set scan_hold_target 35.0
+set scan_delays 0
+foreach port [get_ports scan_in*] {
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+        for {set count 0} {$count < 4} {incr count} {
+            set slack [get_property $pin slack_min]
+            if {$slack eq "INF" || $slack >= $scan_hold_target} break
+            set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+                -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+                -buffer_name scan_hold_$scan_delays -net_name scan_hold_net_$scan_delays
+            estimate_parasitics -placement
+            incr scan_delays
+        }
+        puts [format "%s to %s: hold slack %.1f ps after %d buffers" [get_full_name $port] [get_full_name $pin] \
+            [get_property $pin slack_min] $count]
+    }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
