@@ -27,6 +27,10 @@ step engine-views make --no-print-directory engine-abstract ENGINE_ABSTRACT_SOUR
 step engine-chains make --no-print-directory top-engine-chains ENGINE_ABSTRACT_SOURCE=6_final
 step top-flow make --no-print-directory top-place-repair top-cts top-global-route top-route top-final
 
+# Sign-off reads the bump points from the committed copy, which must be the grid step's
+top_results=$(make --no-print-directory -s print-top-results)
+step top-bumps-current cmp flow/ofec_decoder/bumps.toml "$top_results/bumps.toml"
+
 # The sign-off command on each level
 step signoff-engine signoff run signoff/ofec_engine.toml -j "$jobs" --out build/signoff/ofec_engine
 step signoff-top signoff run signoff/ofec_decoder.toml -j "$jobs" --out build/signoff/ofec_decoder
@@ -45,7 +49,7 @@ step scan-select make --no-print-directory scan-select
 step scan-select-break make --no-print-directory scan-select-break
 step flat-timing make --no-print-directory flat-timing
 step flat-timing-break make --no-print-directory flat-timing-break
-top_odb=$(make --no-print-directory -s print-top-results)/6_final.odb
+top_odb=$top_results/6_final.odb
 engine_odb=$(make --no-print-directory -s print-engine-release)/6_final.odb
 step sims make --no-print-directory -C tests/gate all scan-top power-logic ENGINE_STAGE=6_final ENGINE_ODB="$engine_odb" TOP_ODB="$top_odb"
 step sims-breaks make --no-print-directory -C tests/gate breaks ENGINE_STAGE=6_final ENGINE_ODB="$engine_odb"

@@ -51,7 +51,7 @@ lib = { slow = "$engine_build/abstract/ofec_engine_SS.lib", typical = "$engine_b
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chain stitching through the engines and lockup latches are added in the floorplan and placement steps"
 
