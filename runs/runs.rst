@@ -7,7 +7,9 @@ synthesis-test-patterns.rst (``syn-e16``, ``syn-e8``), placement.rst
 (``place-e8``, ``syn-t1``, ``place-t1``), engine-route-first.rst
 (``route-e8``), engine-clock-tree.rst (``cts-t1``, ``cts-t2``, ``ir-t1``,
 ``route-e9``), own-checks.rst (``own-p1``, ``grt-t2``), top-route.rst
-(``route-t1``, ``flat-t1``, ``flat-t2``), engine-eco.rst (``eco-e9``) and mutants.rst.
+(``route-t1``, ``flat-t1``, ``flat-t2``), engine-eco.rst (``eco-e9``),
+top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
+(``e10``) and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
 
@@ -32,7 +34,22 @@ route-t1  ofec_decoder  global route  +1.96   0       +10.0          0          
 route-t1  ofec_decoder  GDS           -88.1   -954.8  -13.4 (scan)   0          open     12.2% hold buffers              e6918ed
 flat-t1   both          GDS           -285.6  -10914  -69.5 (scan)   n/a        n/a      skew 277.1 ps SS, 202.4 FF      e6918ed
 flat-t2   both          GDS           -88.1   -1142   -69.5 (scan)   n/a        n/a      SI pins excepted in flat too    (**)
+route-t2  ofec_decoder  global route  +10.2   0       +10.0          0          n/a      114 hold buffers at GRT         (c)
+route-t2  ofec_decoder  GDS           met     0       met            0          not run  sign-off stopped in drc         (c)
+route-t3  ofec_decoder  global route  +8.5    0       not kept       0          n/a      report kept, log lost (d)       3ef22ee
+route-t3  ofec_decoder  GDS           met     0       -0.55 (FF)     0          see rec  11.8% hold buffers              3ef22ee
+flat-t3   both          GDS           -33.5   -204.0  -0.5 (FF)      n/a        n/a      skew 287.3 ps SS, 203.3 FF      3ef22ee
+e10       ofec_engine   global route  -4.26   -8.37   -40.6          0          n/a      hold repair stopped (RSZ-0064)  ba45413
+e10       ofec_engine   GDS           -7.2    -14.0   -28.9 (FF)     0          0        48.0%, 7.46% hold buffers       ba45413
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
+
+(c) ``route-t2`` was built with the flow of commit ``3ef22ee`` without
+the items that ``runs/top-rebuild.rst`` marks (t3).
+
+(d) A rebuild started by file dates (the engine's RTL had been touched
+during the run) overwrote the global route log of ``route-t3`` before it
+was stopped; its routed database, report and later stages are those of the
+run.
 
 (**) ``flat-t2`` reads the databases of ``route-t1`` and ``route-e9`` with
 the constraints of the commit that records it, whose scan exception also

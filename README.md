@@ -12,9 +12,9 @@ memory BIST for the 72 banks.
 
 <img src="runs/ofec_decoder_routed.png" width="240" alt="routed top level: six engines stacked in a column under a 50 um bump array">
 
-The picture is the routed top (run `route-t1`): six engines stacked from the
-bottom, the top's logic in the bottom strip, the left margin and the top strip,
-the core clock trunk (orange) and the bump array with VDD (red) and VSS (blue)
+The picture is the routed top (run `route-t3`): six engines stacked from the
+bottom, the top's logic in the bottom strip, the left margin and the top
+strip, the core clock trunk (orange) and the bump array with VDD (red) and VSS (blue)
 alternating.
 
 ## Status
@@ -22,17 +22,18 @@ alternating.
 This is the first full pass. Both levels are routed to GDS by make from
 committed files; nothing is signed off. The engine (`route-e9`) has had a
 full `signoff run`: it passes drc, lvs, gatesim, equiv and crossings and
-misses slack, clocks, electrical and IR drop. The top, routed on the
-engine's views with no router violation (`route-t1`), passes lock, bench,
-coverage, mutants, lvs, grid, routing and constraints and misses slack,
-clocks, electrical, gatesim, parasitics, drc and the engine's LEF; its full
-run had not finished drc (163 of 437 windows) nor reported IR drop and a few
-other checks when the session stopped (`runs/top-route.rst`). Every miss
-stands in `signoff/pending`. Flat timing, the top's scan shift and every own check ran
-on the routed databases. The RTL is frozen at commit `76b76af`: from here an
-RTL change needs a reason from a report, a review or a failing test, and the
-first such reason is listed under Open. The figures below come from the runs
-named in the table, recorded in `runs/runs.rst` with their commits.
+misses slack, clocks, electrical and IR drop. The top was built again after
+the first RTL changes since the freeze (`route-t3`, `runs/top-rebuild.rst`).
+Its sign-off run passes setup in every mode, gatesim from every start, lvs,
+power, parasitics, the grid and the engines' LEF, and misses removal and hold
+by under 2 ps at FF, clock slew on 46 pins of its bottom strip, one slew pin,
+static IR drop, and the RTL and equivalence comparisons (the engines' scan inputs, and the
+registers behind the asynchronously reset `window_reset_n`). Every miss
+stands in `signoff/pending`. Flat timing, the top's scan shift, the BIST
+hand-off and the own checks ran on the routed databases. The RTL is frozen
+at commit `76b76af`: commits `9dd34b5` and `5fa25da` changed it since, each
+with its reason from the top's gate-level runs. The figures below come from
+the runs named in the table, recorded in `runs/runs.rst` with their commits.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,26 +46,27 @@ named in the table, recorded in `runs/runs.rst` with their commits.
 | top's own cells | about 2,500 (estimate) | 2,375 | `syn-t1` |
 | engine setup slack, SS with OCV | 0 | -37.2 ps (sign-off) | `route-e9` |
 | engine hold slack, every corner | 0 | -14.4 ps at TT, -12.5 ps at FF (sign-off) | `route-e9` |
-| top setup / hold slack, own paths | 0 | -88.1 ps / -13.4 ps (sign-off) | `route-t1` |
-| every mode at SS and FF, flat timing | 0 | setup -88.1 ps (func, SS), hold -69.5 ps (scan, SS) | `flat-t2` |
-| skew over the core domain, flat | 100 ps | 277.1 ps at SS, 202.4 ps at FF | `flat-t2` |
+| top setup / hold slack, own paths | 0 | setup met, hold -0.55 ps and removal -1.7 ps at FF (sign-off) | `route-t3` |
+| every mode at SS and FF, flat timing | 0 | setup -33.5 ps (func, SS, inside the engines), hold -0.5 ps (scan, FF) | `flat-t3` |
+| skew over the core domain, flat | 100 ps | 287.3 ps at SS, 203.3 ps at FF | `flat-t3` |
 | engine clock arrivals, SS (registers) | 50 ps spread (plan) | 335 to 440 ps | `cts-t2` |
 | engine utilization (cells, taps, banks) | 48% | 47.3% routed | `route-e9` |
-| channels between engines | at most 10 um | 8.64 um | `route-t1` |
-| SLVT share, engine / top | at most 28% | 11.4% / 7.0% | `route-e9`, `route-t1` |
-| hold-buffer area, engine / top | under 8% | 6.25% / 12.2% | `route-e9`, `route-t1` |
-| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t1` |
-| scan wiring, engine / block | under 5% | 5.07% / 5.77% of routed length | `route-e9`, `route-t1` |
-| scan shift through every chain | exact | engine and top netlists: 16 chains exact | `route-e9`, `route-t1` |
+| channels between engines | at most 10 um | 8.64 um | `route-t3` |
+| SLVT share, engine / top | at most 28% | 11.4% / 4.4% | `route-e9`, `route-t3` |
+| hold-buffer area, engine / top | under 8% | 6.25% / 11.8% | `route-e9`, `route-t3` |
+| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t3` |
+| scan wiring, engine / block | under 5% | 5.07% / 5.80% of routed length | `route-e9`, `route-t3` |
+| scan shift through every chain | exact | engine and top netlists: 16 chains exact | `route-e9`, `route-t3` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cell | top and engine final netlists: pass, 4 of 4 reported at engine, bank and row | `route-t1` |
+| BIST hand-off, final netlist | pass clean, report stuck cell | top and engine final netlists: pass, 4 of 4 reported at engine, bank and row | `route-t3` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1` |
 | engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.79% / 0.76% (sign-off) | `route-e9` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 
-The bench, mutant and coverage figures come from the RTL and testbench of
-commit `76b76af`; the others name their run, whose commit is in
-`runs/runs.rst`. The BER figures come from the model of `a289128`.
+The bench, mutant and coverage figures of the top come from the RTL and
+testbench of commit `9dd34b5`, the engine's from `76b76af`; the others name
+their run, whose commit is in `runs/runs.rst`. The BER figures come from the
+model of `a289128`.
 
 Closed: specification, interface and review documents; bit-exact model with
 memory-map enumeration; full RTL of both levels; testbench with mutants and
@@ -78,43 +80,42 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- The top's gate-level runs of its synthesized netlist from random starts
-  (seeds 1 and 3, all ones) stop in the first cycle on the engines' bank
-  assertion: `window_reset_n` has no reset of its
-  own, so after power-up the engines can run one step from a random state
-  before their reset arrives. The fix is an RTL change (reset the register
-  from the synchronized core reset), the first one after freeze.
-- The routed top has clock delay buffers that share their names with their
-  nets, which makes its Verilog illegal (gatesim on the final netlist, 71
-  nets with partial parasitics). The flow names them apart now; the top
-  must be built again to show it.
 - The engine misses setup by 37.2 ps and hold by up to 14.4 ps, its port
   registers spread 73.5 ps from the mean (limit 50), 26 clock pins slew over
   60 ps, 36 pins break the slew limit and its drop is 0.79%. The post-route
   ECO (`eco-e9`, `runs/engine-eco.rst`) brought the drop to 0.607% and the
   clock slew to 6 pins, but its full re-route made setup, hold, slew and
-  port skew worse, so it is not the engine the top uses. Its clock edits
-  belong in the tree step.
-- The top's drc found 119,224 markers in the first 163 of 437 windows, nearly
-  all via rules of its grid and routing (V7.M8.AUX.2, V4.M5.AUX.2,
-  V6.M7.AUX.2, V2.M3.AUX.2, V5.M6.AUX.2). Its full sign-off run, IR drop
-  with the bumps included, is still to finish.
-- The top misses setup by 88.1 ps on the BIST controller's address select,
-  its core reset misses removal by 59.1 ps in the scan modes, 66 ring clock
-  pins slew up to 229 ps and 40 pins break the slew limit.
-- Flat timing misses setup by 88.1 ps on the same BIST controller paths and
-  hold by 69.5 ps in the scan modes, and the core-domain skew is 277 ps at SS
-  against 100. Its first run (`flat-t1`) also timed the scan hops between
-  engines, whose exception named only the engine's `scan_in` pin, which in a
-  flat netlist is no endpoint; the constraints now name the SI pins at every
-  level.
-- Engine utilization is 47.3% against 48%, and scan wiring is 5.07% of the
-  engine's and 5.77% of the block's routed length against 5%. The core is
-  sized for 20% growth where `route-e9` grew 18%; sizing for 16% and ordering
-  each chain by 2-opt (11% less hop length on the placed engine's flops) are
-  the next attempts, not yet run through the flow.
-- The top's hold buffers are 12.2% of its own cell area (582 on scan inputs
-  in the strips, 420 ahead of the engines' input buffers).
+  port skew worse, so it is not the engine the top uses. The engine flow now
+  makes those clock edits in the tree step, sizes the core for 16% growth
+  and orders the chains by 2-opt (run `e10`, commit `ba45413`,
+  `runs/engine-e10.rst`): setup -7.2 ps, drop 0.621%, 5 clock slew pins, 14
+  slew pins and every own target met, but hold at FF -28.9 ps (one slow
+  leaf ahead of the input registers) and port skew 111 ps. `route-e9`
+  stays the engine of every top-level figure here; a clean build of this
+  commit makes `e10`.
+- The top's core reset misses removal by 1.7 ps and one scan hop misses hold
+  by 0.55 ps, both at FF. 46 clock pins of the bottom strip slew up to 93.6 ps
+  against 60, on leaves that span up to 56 um of the thin strip with their
+  driver at one end, and one ring status input slews 342 ps against 320.
+- The RTL and equivalence comparisons report the engines' 16 `scan_in` pins,
+  which synthesis ties and the layout threads into the chains; the
+  configuration can list only ports as inserted. The RTL comparison also
+  reports 90 registers behind `window_reset_n`, the register that the core
+  reset now clears asynchronously, as differing, while the gate-level runs
+  of both netlists pass from every start. The cause is not found.
+- The top's static IR drop is 3.54% on VDD at the engines' supply pins and
+  50.1% on VSS at one clock buffer in the bottom strip's top row, against
+  1.8%. Its first run used bump points of an early floorplan, which the
+  committed copy still held; `make signoff` now checks that copy against the
+  grid step's.
+- Flat timing misses setup by 33.5 ps inside the engines (the collar 8 BIST
+  compare) and hold by 0.5 ps at FF in the scan modes, and the core-domain
+  skew is 287 ps at SS against 100.
+- In `route-e9` engine utilization is 47.3% against 48% and scan wiring
+  5.07% against 5% (`e10` meets both, 48.0% and 4.92%); the block's scan
+  wiring is 5.80% in `route-t3`.
+- The top's hold buffers are 11.8% of its own cell area, most of them on the
+  strips' scan hops and ahead of the engines' input buffers.
 - Six mutants survive, three a level (`runs/mutants.rst`).
 
 ## Layout of the repository
