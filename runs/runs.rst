@@ -37,7 +37,7 @@ flat-t2   both          GDS           -88.1   -1142   -69.5 (scan)   n/a        
 route-t2  ofec_decoder  global route  +10.2   0       +10.0          0          n/a      114 hold buffers at GRT         (c)
 route-t2  ofec_decoder  GDS           met     0       met            0          not run  sign-off stopped in drc         (c)
 route-t3  ofec_decoder  global route  +8.5    0       not kept       0          n/a      report kept, log lost (d)       3ef22ee
-route-t3  ofec_decoder  GDS           met     0       -0.55 (FF)     0          see rec  11.8% hold buffers              3ef22ee
+route-t3  ofec_decoder  GDS           met     0       -0.55 (FF)     0          0        11.8% hold buffers              3ef22ee
 flat-t3   both          GDS           -33.5   -204.0  -0.5 (FF)      n/a        n/a      skew 287.3 ps SS, 203.3 FF      3ef22ee
 e10       ofec_engine   global route  -4.26   -8.37   -40.6          0          n/a      hold repair stopped (RSZ-0064)  ba45413
 e10       ofec_engine   GDS           -7.2    -14.0   -28.9 (FF)     0          0        48.0%, 7.46% hold buffers       ba45413

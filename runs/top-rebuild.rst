@@ -110,14 +110,17 @@ rtl          90 registers behind ``window_reset_n`` reported as differing from t
 equiv        the engines' 16 ``scan_in`` pins (synthesis ties them, the layout threads them)
 ir           VDD 3.54% at engine 0's supply pins, VSS 50.1% at one bottom strip clock buffer
              (limit 1.8%)
-drc          DRCRESULT
+drc          passes on 437 of the die's 2,184 windows (268,853 markers in 16 rules that
+             stock blocks break too, not judged)
 others       lock, design, size, structure, placement, bench, crossings, corners, coverage,
              routing, constrained, exceptions, sdc and mutants pass
 ===========  =================================================================================
 
-``parasitics``, ``macros`` and ``gatesim`` failed in that run only on their
-pending rows from ``route-t1``, under which nothing failed any more. The rows
-are gone now.
+``parasitics``, ``macros``, ``gatesim`` and ``drc`` failed in that run only
+on their pending rows from ``route-t1``, under which nothing failed any
+more. The rows are gone now. ``levels`` fails because the engine's own
+sign-off (``route-e9``) fails and predates the RTL changes, and ``record``
+has no row yet; both are listed.
 
 The rtl comparison reports every register whose synchronous reset comes
 from ``window_reset_n``, which the core reset now clears asynchronously,

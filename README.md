@@ -24,13 +24,15 @@ committed files; nothing is signed off. The engine (`route-e9`) has had a
 full `signoff run`: it passes drc, lvs, gatesim, equiv and crossings and
 misses slack, clocks, electrical and IR drop. The top was built again after
 the first RTL changes since the freeze (`route-t3`, `runs/top-rebuild.rst`).
-Its sign-off run passes setup in every mode, gatesim from every start, lvs,
-power, parasitics, the grid and the engines' LEF, and misses removal and hold
+Its sign-off run passes setup in every mode, gatesim from every start, drc,
+lvs, power, parasitics, the grid and the engines' LEF, and misses removal and hold
 by under 2 ps at FF, clock slew on 46 pins of its bottom strip, one slew pin,
 static IR drop, and the RTL and equivalence comparisons (the engines' scan inputs, and the
 registers behind the asynchronously reset `window_reset_n`). Every miss
 stands in `signoff/pending`. Flat timing, the top's scan shift, the BIST
-hand-off and the own checks ran on the routed databases. The RTL is frozen
+hand-off and the own checks ran on the routed databases. A clean build of
+this commit makes the engine of run `e10` (`runs/engine-e10.rst`), on whose
+views the top has not been built yet. The RTL is frozen
 at commit `76b76af`: commits `9dd34b5` and `5fa25da` changed it since, each
 with its reason from the top's gate-level runs. The figures below come from
 the runs named in the table, recorded in `runs/runs.rst` with their commits.
