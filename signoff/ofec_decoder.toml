@@ -61,6 +61,10 @@ ports = []
 stage = "synthesis"
 reason = "synthesis ties the test enable of every inferred clock gate to test_mode"
 
+[[retimed]]
+registers = ["u_input_stage.read_pointer", "u_input_stage.occupancy", "u_output_stage.travel_rst_n"]
+reason = "synthesis clones the input buffer's read pointer for the word select and merges the column reset's first register into the input stage's release register, which holds the same value; the comparison pairs the buffer's fill count with neither netlist's register"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
