@@ -80,6 +80,10 @@ export POST_FLOORPLAN_TCL = $(OFEC_FLOW)/common/scan_swap.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+# Repair buffers on nets that cross an engine are placed along the wire, up to 41 um inside the
+# engine's outline, beyond the legalizer's stock reach of 100 rows (DPL-0036 on one buffer in the
+# first attempt of route-t4).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
 export POST_DETAIL_PLACE_TCL = $(OFEC_FLOW)/common/global_connect.tcl
 
 # Clock tree and repair

@@ -242,7 +242,8 @@ report_branch_arrivals [branch_arrivals]
 # In the scan modes the tester drives core_rst_n against the core clock's mean arrival, and the reset
 # synchronizer, clocked about 100 ps later in the bottom strip, missed removal by 59 ps at SS and
 # 51 ps at FF in route-t1. Repair does not fix removal, so a fixed chain of buffers follows the port's
-# input buffer. In the functional modes the port has a whole period to its synchronizer.
+# input buffer. Six buffers left removal 1.7 ps short at FF in route-t3, so there are eight. In the
+# functional modes the port has a whole period to its synchronizer.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm core_rst_n] getNet]
 foreach iterm [$port_net getITerms] {
@@ -255,7 +256,7 @@ foreach iterm [$reset_net getITerms] {
 }
 set chain_net $reset_net
 set reset_delays {}
-for {set stage 1} {$stage <= 6} {incr stage} {
+for {set stage 1} {$stage <= 8} {incr stage} {
     set name core_reset_delay_$stage
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
     set next [odb::dbNet_create $block ${name}_net]

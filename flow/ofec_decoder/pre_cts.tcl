@@ -217,7 +217,11 @@ foreach inst [$block getInsts] {
 foreach port {ring_clk tck} {
     lappend clock_nets [[[$block findBTerm $port] getNet] getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $clock_nets]]
+# The strips are 10.8 and 8.64 um tall, so the builder's default clusters (up to 50 um across) lay
+# leaves along them with up to 56 um of wire past the driver (46 clock pins over the 60 ps slew limit
+# at TT in route-t3). Clusters of at most 12 sinks and 20 um keep each leaf's wire short.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+    -repair_clock_nets -clk_nets [join $clock_nets]]
 
 # Supplies first, since global connection skips instances that are marked dont_touch
 global_connect
