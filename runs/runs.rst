@@ -9,7 +9,7 @@ synthesis-test-patterns.rst (``syn-e16``, ``syn-e8``), placement.rst
 ``route-e9``), own-checks.rst (``own-p1``, ``grt-t2``), top-route.rst
 (``route-t1``, ``flat-t1``, ``flat-t2``), engine-eco.rst (``eco-e9``),
 top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
-(``e10``) and mutants.rst.
+(``e10``), top-t4.rst (``route-t4``, ``flat-t4``) and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
 
@@ -41,7 +41,14 @@ route-t3  ofec_decoder  GDS           met     0       -0.55 (FF)     0          
 flat-t3   both          GDS           -33.5   -204.0  -0.5 (FF)      n/a        n/a      skew 287.3 ps SS, 203.3 FF      3ef22ee
 e10       ofec_engine   global route  -4.26   -8.37   -40.6          0          n/a      hold repair stopped (RSZ-0064)  ba45413
 e10       ofec_engine   GDS           -7.2    -14.0   -28.9 (FF)     0          0        48.0%, 7.46% hold buffers       ba45413
+route-t4  ofec_decoder  global route  +21.1   0       not kept       0          n/a      on the views of e10             (e)
+route-t4  ofec_decoder  GDS           met     0       -10.7 (FF)     0          0        12.28% hold buffers             (e)
+flat-t4   both          GDS           -2.2    n/k     -27.4 (scan)   n/a        n/a      skew 300.6 ps SS, 213.2 FF      (e)
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
+
+(e) ``route-t4`` and ``flat-t4`` were built and read with the flow of the
+commit that records them, on the engine of ``e10``; n/k: not kept. The DRC column is
+detailed routing's count; sign-off's drc did not finish.
 
 (c) ``route-t2`` was built with the flow of commit ``3ef22ee`` without
 the items that ``runs/top-rebuild.rst`` marks (t3).

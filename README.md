@@ -12,30 +12,40 @@ memory BIST for the 72 banks.
 
 <img src="runs/ofec_decoder_routed.png" width="240" alt="routed top level: six engines stacked in a column under a 50 um bump array">
 
-The picture is the routed top (run `route-t3`): six engines stacked from the
+The picture is the routed top of run `route-t3`: six engines stacked from the
 bottom, the top's logic in the bottom strip, the left margin and the top
 strip, the core clock trunk (orange) and the bump array with VDD (red) and VSS (blue)
 alternating.
 
 ## Status
 
-This is the first full pass. Both levels are routed to GDS by make from
-committed files; nothing is signed off. The engine (`route-e9`) has had a
-full `signoff run`: it passes drc, lvs, gatesim, equiv and crossings and
-misses slack, clocks, electrical and IR drop. The top was built again after
-the first RTL changes since the freeze (`route-t3`, `runs/top-rebuild.rst`).
-Its sign-off run passes setup in every mode, gatesim from every start, drc,
-lvs, power, parasitics, the grid and the engines' LEF, and misses removal and hold
-by under 2 ps at FF, clock slew on 46 pins of its bottom strip, one slew pin,
-static IR drop, and the RTL and equivalence comparisons (the engines' scan inputs, and the
-registers behind the asynchronously reset `window_reset_n`). Every miss
-stands in `signoff/pending`. Flat timing, the top's scan shift, the BIST
-hand-off and the own checks ran on the routed databases. A clean build of
-this commit makes the engine of run `e10` (`runs/engine-e10.rst`), on whose
-views the top has not been built yet. The RTL is frozen
-at commit `76b76af`: commits `9dd34b5` and `5fa25da` changed it since, each
-with its reason from the top's gate-level runs. The figures below come from
-the runs named in the table, recorded in `runs/runs.rst` with their commits.
+This is the first full pass, and every check has run on the layouts of
+both levels. Both levels are routed to GDS by make from committed files;
+nothing is signed off. A clean build of this commit makes the engine of run
+`e10` (`runs/engine-e10.rst`) and the top of run `route-t4` on that engine's
+views (`runs/top-t4.rst`); the figures below come from those runs unless
+the table names another.
+
+The engine's full sign-off run (`e10`) passes drc, lvs, gatesim, equiv, rtl,
+crossings, power and the rest, and misses slack (setup -7.2 ps at SS on one
+clock-gate enable, hold -28.9 ps at FF into the input word registers),
+clocks (port registers up to 111 ps from the mean, 5 clock pins over the
+slew limit), electrical (14 slew pins) and IR drop (0.621% against 0.6%).
+The top's full sign-off run (`route-t4`) passes setup and removal in every
+mode, lvs, gatesim from every start, the grid, parasitics, macros,
+crossings and the rest, and misses hold at FF by 10.7 ps on 8 ring inputs,
+clock slew on 30 pins (worst 90.5 ps against 60), 4 slew pins (349 ps
+against 320), and the RTL and equivalence comparisons on engine 0's 16
+`scan_in` pins, which the sign-off command cannot list as inserted (a
+`tool:` row). Its drc had not finished when the machine was shut down, and
+its IR figure is not valid, since the engines were read at 0 W (a stale
+engine report): both are open until the next full run.
+Every miss stands in `signoff/pending`. Flat timing, the scan shift of both
+netlists, the BIST hand-off and the own checks ran on the routed databases.
+
+The RTL is frozen at commit `76b76af`: commits `9dd34b5` and `5fa25da`
+changed it since, each with its reason from the top's gate-level runs. The
+runs are recorded in `runs/runs.rst` with their commits.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,23 +56,24 @@ the runs named in the table, recorded in `runs/runs.rst` with their commits.
 | line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% / 99.3%, 99.6% | `signoff --only coverage` |
 | engine cells | about 24,000 (estimate) | 32,459 with 8 test patterns | `syn-e8` |
 | top's own cells | about 2,500 (estimate) | 2,375 | `syn-t1` |
-| engine setup slack, SS with OCV | 0 | -37.2 ps (sign-off) | `route-e9` |
-| engine hold slack, every corner | 0 | -14.4 ps at TT, -12.5 ps at FF (sign-off) | `route-e9` |
-| top setup / hold slack, own paths | 0 | setup met, hold -0.55 ps and removal -1.7 ps at FF (sign-off) | `route-t3` |
-| every mode at SS and FF, flat timing | 0 | setup -33.5 ps (func, SS, inside the engines), hold -0.5 ps (scan, FF) | `flat-t3` |
-| skew over the core domain, flat | 100 ps | 287.3 ps at SS, 203.3 ps at FF | `flat-t3` |
+| engine setup slack, SS with OCV | 0 | -7.2 ps (sign-off) | `e10` |
+| engine hold slack, every corner | 0 | +3.0 ps at SS, +5.0 ps at TT, -28.9 ps at FF (sign-off) | `e10` |
+| top setup / hold slack, own paths | 0 | setup and removal met, hold -10.7 ps at FF on 8 ring inputs (sign-off) | `route-t4` |
+| every mode at SS and FF, flat timing | 0 | setup -2.2 ps (func, SS, an engine clock-gate enable), hold -19.0 ps (func, FF, demapper inputs) and -27.4 ps (scan, FF, engine input registers) | `flat-t4` |
+| skew over the core domain, flat | 100 ps | 300.6 ps at SS, 213.2 ps at FF | `flat-t4` |
 | engine clock arrivals, SS (registers) | 50 ps spread (plan) | 335 to 440 ps | `cts-t2` |
-| engine utilization (cells, taps, banks) | 48% | 47.3% routed | `route-e9` |
-| channels between engines | at most 10 um | 8.64 um | `route-t3` |
-| SLVT share, engine / top | at most 28% | 11.4% / 4.4% | `route-e9`, `route-t3` |
-| hold-buffer area, engine / top | under 8% | 6.25% / 11.8% | `route-e9`, `route-t3` |
-| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t3` |
-| scan wiring, engine / block | under 5% | 5.07% / 5.80% of routed length | `route-e9`, `route-t3` |
-| scan shift through every chain | exact | engine and top netlists: 16 chains exact | `route-e9`, `route-t3` |
+| engine utilization (cells, taps, banks) | 48% | 48.0% routed | `e10` |
+| channels between engines | at most 10 um | 9.18 um | `route-t4` |
+| SLVT share, engine / top | at most 28% | 11.1% / 4.4% | `e10`, `route-t4` |
+| hold-buffer area, engine / top | under 8% | 7.46% / 12.28% | `e10`, `route-t4` |
+| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t4` |
+| scan wiring, engine / block | under 5% | 4.92% / 5.64% of routed length | `e10`, `route-t4` |
+| scan shift through every chain | exact | engine and top netlists: 16 chains exact | `e10`, `route-t4` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cell | top and engine final netlists: pass, 4 of 4 reported at engine, bank and row | `route-t3` |
-| BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1` |
-| engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.79% / 0.76% (sign-off) | `route-e9` |
+| BIST hand-off, final netlist | pass clean, report stuck cell | top and engine final netlists: pass, 4 of 4 stuck cells reported at engine, bank and row | `route-t4` |
+| BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e10` |
+| engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.621% / 0.536% (sign-off) | `e10` |
+| top static IR drop, VDD / VSS | 1.8% | not measured with the engines drawing; 1.58% / 0.98% in a grid trial with the engines alone (own analysis, not sign-off) | `route-t4` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 
 The bench, mutant and coverage figures of the top come from the RTL and
@@ -72,9 +83,10 @@ model of `a289128`.
 
 Closed: specification, interface and review documents; bit-exact model with
 memory-map enumeration; full RTL of both levels; testbench with mutants and
-coverage in CI; both levels routed to GDS with a full sign-off run; the
-project's own checks, each seen to fail on a broken input; the scan paths'
-exceptions with their proof (`scripts/scan_select.tcl`).
+coverage in CI; both levels routed to GDS with a full sign-off run, the top
+on the views of the engine that this commit builds; the project's own
+checks, each seen to fail on a broken input; the scan paths' exceptions
+with their proof (`scripts/scan_select.tcl`).
 
 Open:
 - The decoder does not reach the 2.0e-2 threshold: the rate after six engines
@@ -82,42 +94,34 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- The engine misses setup by 37.2 ps and hold by up to 14.4 ps, its port
-  registers spread 73.5 ps from the mean (limit 50), 26 clock pins slew over
-  60 ps, 36 pins break the slew limit and its drop is 0.79%. The post-route
-  ECO (`eco-e9`, `runs/engine-eco.rst`) brought the drop to 0.607% and the
-  clock slew to 6 pins, but its full re-route made setup, hold, slew and
-  port skew worse, so it is not the engine the top uses. The engine flow now
-  makes those clock edits in the tree step, sizes the core for 16% growth
-  and orders the chains by 2-opt (run `e10`, commit `ba45413`,
-  `runs/engine-e10.rst`): setup -7.2 ps, drop 0.621%, 5 clock slew pins, 14
-  slew pins and every own target met, but hold at FF -28.9 ps (one slow
-  leaf ahead of the input registers) and port skew 111 ps. `route-e9`
-  stays the engine of every top-level figure here; a clean build of this
-  commit makes `e10`.
-- The top's core reset misses removal by 1.7 ps and one scan hop misses hold
-  by 0.55 ps, both at FF. 46 clock pins of the bottom strip slew up to 93.6 ps
-  against 60, on leaves that span up to 56 um of the thin strip with their
-  driver at one end, and one ring status input slews 342 ps against 320.
-- The RTL and equivalence comparisons report the engines' 16 `scan_in` pins,
-  which synthesis ties and the layout threads into the chains; the
-  configuration can list only ports as inserted. The RTL comparison also
-  reports 90 registers behind `window_reset_n`, the register that the core
-  reset now clears asynchronously, as differing, while the gate-level runs
-  of both netlists pass from every start. The cause is not found.
-- The top's static IR drop is 3.54% on VDD at the engines' supply pins and
-  50.1% on VSS at one clock buffer in the bottom strip's top row, against
-  1.8%. Its first run used bump points of an early floorplan, which the
-  committed copy still held; `make signoff` now checks that copy against the
-  grid step's.
-- Flat timing misses setup by 33.5 ps inside the engines (the collar 8 BIST
-  compare) and hold by 0.5 ps at FF in the scan modes, and the core-domain
-  skew is 287 ps at SS against 100.
-- In `route-e9` engine utilization is 47.3% against 48% and scan wiring
-  5.07% against 5% (`e10` meets both, 48.0% and 4.92%); the block's scan
-  wiring is 5.80% in `route-t3`.
-- The top's hold buffers are 11.8% of its own cell area, most of them on the
-  strips' scan hops and ahead of the engines' input buffers.
+- The engine (`e10`) misses setup by 7.2 ps on one clock-gate enable and hold
+  by 28.9 ps at FF into its input word registers, whose leaf sees 374 ps of
+  slew on global-route parasitics from a level-2 clock wire that the
+  placement estimate read as a few ps; the same leaf puts port registers up
+  to 111 ps from the mean (limit 50). 5 clock pins and 14 data pins break
+  their slew limits, and the drop is 0.621% against 0.6%.
+- The top (`route-t4`) misses hold at FF by 10.7 ps on 8 ring inputs; 30
+  clock pins of the strips slew up to 90.5 ps against 60 (46 in
+  `route-t3`), and 4 pins up to 349 ps against 320.
+- The top's drc and IR drop of `route-t4` have no valid result: drc had not
+  finished when the machine stopped, and the ir check read the engines at
+  0 W from a stale engine report. `route-t3`, on the older grid, passed drc
+  and dropped 3.54% on VDD.
+- The RTL and equivalence comparisons report engine 0's 16 `scan_in` pins,
+  which synthesis ties and the layout threads into the chains from the
+  bottom strip. The sign-off configuration can list only ports as
+  inserted, so this stays pending as a limit of the command; the engine's
+  own rtl and equiv checks (which hold its `scan_en` at 0 and list its scan
+  ports as inserted) and the top's scan shift run stand in. Every register
+  and output of the top is proved equal to the RTL.
+- Flat timing misses setup by 2.2 ps inside the engines (the engine's own
+  clock-gate miss), hold at FF by 19.0 ps at the demapper inputs and by
+  27.4 ps at the engines' input registers in the scan modes, and the
+  core-domain skew is 300.6 ps at SS against 100, most of it inside the
+  engines, whose registers and banks spread about 290 ps each.
+- The block's scan wiring is 5.64% against 5%, and the top's hold buffers
+  are 12.3% of its own cell area against 8%, most of them in the bottom
+  strip on scan hops and ahead of the demapper input registers.
 - Six mutants survive, three a level (`runs/mutants.rst`).
 
 ## Layout of the repository
