@@ -70,9 +70,12 @@ foreach entry $bank_drivers {
 # Leaf repeaters
 # Leaves at the end of long tree wires saw 150 to 220 ps input slew once routed and clocked their
 # port registers up to 70 ps late. A repeater halfway along the wire sharpens the edge. The
-# placement estimate reads these slews about a quarter low, so the limit here is 100 ps.
+# placement estimate reads these slews about a quarter low, so the limit here is 100 ps. A leaf
+# more than 40 um from its driver gets one too, whatever its estimated slew: in run e10 a leaf
+# 70 um from its driver read a few ps here and 374 ps at FF on global-route parasitics.
 estimate_parasitics -placement
 set leaf_slew_limit 100.0
+set leaf_distance_limit 40.0
 set slow_leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -83,19 +86,24 @@ foreach net [$block getNets] {
         set leaf [$iterm getInst]
         if {![string match clkbuf_leaf_* [$leaf getName]]} continue
         set slew [get_property [get_pins [$leaf getName]/A] slew_max_rise]
-        if {$slew > $leaf_slew_limit} { lappend slow_leaves [list $leaf $driver $slew] }
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {double(abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)) / $dbu}]
+        if {$slew > $leaf_slew_limit || $distance > $leaf_distance_limit} {
+            lappend slow_leaves [list $leaf $driver $slew $distance]
+        }
     }
 }
 set repeaters 0
 foreach entry $slow_leaves {
-    lassign $entry leaf driver slew
+    lassign $entry leaf driver slew distance
     lassign [$driver getLocation] driver_x driver_y
     lassign [$leaf getLocation] leaf_x leaf_y
     set location [list [expr {($driver_x + $leaf_x) / 2.0 / $dbu}] [expr {($driver_y + $leaf_y) / 2.0 / $dbu}]]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$leaf getName]/A] -location $location \
         -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
     [[$leaf findITerm A] getNet] setSigType CLOCK
-    puts [format "Repeater ahead of %s, %.0f ps input slew" [$leaf getName] $slew]
+    puts [format "Repeater ahead of %s, %.0f ps input slew, %.1f um from its driver" [$leaf getName] $slew $distance]
     incr repeaters
 }
 
@@ -207,8 +215,10 @@ dict for {name entry} $arrivals {
 
 # Port balance
 # Early port registers get delay buffers on their clock pins until each lies within 15 ps of the
-# port mean at SS. That leaves room for the 25 to 30 ps by which routed arrivals moved from the
-# estimate in the last route.
+# mean of all registers at SS, the reference against which sign-off judges the port registers'
+# arrivals (run e10 balanced them against their own mean and missed that reference by up to
+# 111 ps). That leaves room for the 25 to 30 ps by which routed arrivals moved from the estimate
+# in the last route.
 set port_tolerance 15.0
 set port_delays 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -218,7 +228,9 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach name $port_registers {
         if {[dict exists $arrivals $name]} { lappend values [lindex [dict get $arrivals $name] 1] }
     }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set all_values {}
+    dict for {name entry} $arrivals { lappend all_values [lindex $entry 1] }
+    set mean [expr {[tcl::mathop::+ {*}$all_values] / [llength $all_values]}]
     set early 0
     set late 0
     foreach name $port_registers {
@@ -230,7 +242,7 @@ for {set round 1} {$round <= 3} {incr round} {
         incr port_delays
         incr early
     }
-    puts [format "Port registers round %d: %d registers, mean %.1f ps, %.1f to %.1f, %d early delayed, %d late" \
+    puts [format "Port registers round %d: %d registers, register mean %.1f ps, %.1f to %.1f, %d early delayed, %d late" \
         $round [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $early $late]
     if {$early == 0} break
 }
