@@ -21,10 +21,12 @@ proc scan_flop {inst} {
 }
 
 # Chain pins among the loads of a net, looking through buffers. Functional loads of a scan flop's
-# output are skipped, and so is a buffer that feeds only them.
+# output are skipped, and so is a buffer that feeds only them. Hold repair can string a dozen
+# buffers on one shift hop (12 ahead of a BIST compare register in run e11), so the search goes
+# 64 buffers deep.
 proc chain_loads {net {depth 0}} {
     set loads {}
-    if {$net eq "NULL" || $depth > 8} { return $loads }
+    if {$net eq "NULL" || $depth > 64} { return $loads }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
             lappend loads [list port $bterm]
