@@ -106,6 +106,12 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_input_delay {*}$ring_outside -max 4000 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
+if {$mode eq "flow"} {
+    # route-t4 missed hold by 10.7 ps at FF at sign-off on the ring data inputs, which the flow had
+    # repaired to its 10 ps margin at global route. The flow repairs them against a budget 25 ps
+    # earlier than sign-off's; the sign-off modes keep the budget above.
+    set_input_delay {*}$ring_outside -min -25 [get_ports ring_in_*]
+}
 
 # TAP
 set tap_outside [at_mean_arrival tck]
