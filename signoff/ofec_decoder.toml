@@ -51,9 +51,9 @@ lib = { slow = "$engine_build/abstract/ofec_engine_SS.lib", typical = "$engine_b
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine_0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chain stitching through the engines and lockup latches are added in the floorplan and placement steps; engine 0's scan inputs, which synthesis ties, are rewired to the chains from the bottom strip"
+reason = "scan flops, chain stitching through the engines and lockup latches are added in the floorplan and placement steps"
 
 [[inserted]]
 hold = { test_mode = 0 }
