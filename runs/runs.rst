@@ -9,7 +9,8 @@ synthesis-test-patterns.rst (``syn-e16``, ``syn-e8``), placement.rst
 ``route-e9``), own-checks.rst (``own-p1``, ``grt-t2``), top-route.rst
 (``route-t1``, ``flat-t1``, ``flat-t2``), engine-eco.rst (``eco-e9``),
 top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
-(``e10``), top-t4.rst (``route-t4``, ``flat-t4``) and mutants.rst.
+(``e10``), top-t4.rst (``route-t4``, ``flat-t4``), engine-e11.rst (``e11``), top-t5.rst
+(``route-t5``, ``flat-t5``) and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
 
@@ -44,7 +45,15 @@ e10       ofec_engine   GDS           -7.2    -14.0   -28.9 (FF)     0          
 route-t4  ofec_decoder  global route  +21.1   0       not kept       0          n/a      on the views of e10             (e)
 route-t4  ofec_decoder  GDS           met     0       -10.7 (FF)     0          0        12.28% hold buffers             (e)
 flat-t4   both          GDS           -2.2    n/k     -27.4 (scan)   n/a        n/a      skew 300.6 ps SS, 213.2 FF      (e)
+e11       ofec_engine   global route  -2.07   -2.29   -1.1           0          n/a      960 hold buffers at GRT         (f)
+e11       ofec_engine   GDS           -33.9   -80.1   +0.9 (FF)      0          0        48.7%, 9.17% hold buffers       (f)
+route-t5  ofec_decoder  global route  +5.91   0       +10.0          0          n/a      1,526 hold buffers, e11 views   (f)
+route-t5  ofec_decoder  GDS           -2.6    -2.6    -0.8 (scan)    0          0        13.70% hold buffers             (f)
+flat-t5   both          GDS           -91.0   -818.3  -71.8 (SS)     n/a        n/a      skew 415.1 ps SS, 288.4 FF      (f)
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
+
+(f) ``e11``, ``route-t5`` and ``flat-t5`` were built and read with the
+flow of the commit that records them, from an empty build folder.
 
 (e) ``route-t4`` and ``flat-t4`` were built and read with the flow of the
 commit that records them, on the engine of ``e10``; n/k: not kept. The DRC column is

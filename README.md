@@ -12,7 +12,7 @@ memory BIST for the 72 banks.
 
 <img src="runs/ofec_decoder_routed.png" width="240" alt="routed top level: six engines stacked in a column under a 50 um bump array">
 
-The picture is the routed top of run `route-t3`: six engines stacked from the
+The picture is the routed top (run `route-t5`): six engines stacked from the
 bottom, the top's logic in the bottom strip, the left margin and the top
 strip, the core clock trunk (orange) and the bump array with VDD (red) and VSS (blue)
 alternating.
@@ -22,24 +22,27 @@ alternating.
 This is the first full pass, and every check has run on the layouts of
 both levels. Both levels are routed to GDS by make from committed files;
 nothing is signed off. A clean build of this commit makes the engine of run
-`e10` (`runs/engine-e10.rst`) and the top of run `route-t4` on that engine's
-views (`runs/top-t4.rst`); the figures below come from those runs unless
-the table names another.
+`e11` (`runs/engine-e11.rst`) and the top of run `route-t5` on that
+engine's views (`runs/top-t5.rst`), both built from an empty build folder;
+the figures below come from those runs unless the table names another.
 
-The engine's full sign-off run (`e10`) passes drc, lvs, gatesim, equiv, rtl,
-crossings, power and the rest, and misses slack (setup -7.2 ps at SS on one
-clock-gate enable, hold -28.9 ps at FF into the input word registers),
-clocks (port registers up to 111 ps from the mean, 5 clock pins over the
-slew limit), electrical (14 slew pins) and IR drop (0.621% against 0.6%).
-The top's full sign-off run (`route-t4`) passes setup and removal in every
-mode, lvs, gatesim from every start, the grid, parasitics, macros,
-crossings and the rest, and misses hold at FF by 10.7 ps on 8 ring inputs,
-clock slew on 30 pins (worst 90.5 ps against 60), 4 slew pins (349 ps
-against 320), and the RTL and equivalence comparisons on engine 0's 16
-`scan_in` pins, which the sign-off command cannot list as inserted (a
-`tool:` row). Its drc had not finished when the machine was shut down, and
-its IR figure is not valid, since the engines were read at 0 W (a stale
-engine report): both are open until the next full run.
+The engine's full sign-off run (`e11`) passes hold at every corner, the
+static IR drop (0.519% / 0.589% against 0.6%), drc, lvs, gatesim, equiv,
+rtl, crossings, power and the rest, and misses setup by 33.9 ps at SS on
+one clock-gate enable, port skew (11 port registers up to 70 ps from the
+mean against 50), clock slew (27 pins, worst 277 ps at one BIST compare
+register whose split buffer lies 61 um away) and 20 slew pins.
+The top's full sign-off run (`route-t5`) passes hold on the ring inputs
+that `route-t4` missed, removal, gatesim from every start, mutants,
+coverage, the grid, power, parasitics, macros, crossings, routing and the
+rest, and misses setup by 2.6 ps at SS on one BIST start output into
+engine 4, hold by 0.8 ps at FF on one scan input, clock slew on 27 pins
+(worst 86.6 ps against 60), 3 slew pins (360 ps against 320), the static
+IR drop (2.95% on VDD and 2.23% on VSS at the engines' supply pins against
+1.8%), and the RTL and equivalence comparisons on engine 0's 16 `scan_in`
+pins, which the sign-off command cannot list as inserted (a `tool:` row).
+Its drc check was still running when this commit was made and has no
+result here (`route-t3` passed drc).
 Every miss stands in `signoff/pending`. Flat timing, the scan shift of both
 netlists, the BIST hand-off and the own checks ran on the routed databases.
 
@@ -56,24 +59,24 @@ runs are recorded in `runs/runs.rst` with their commits.
 | line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% / 99.3%, 99.6% | `signoff --only coverage` |
 | engine cells | about 24,000 (estimate) | 32,459 with 8 test patterns | `syn-e8` |
 | top's own cells | about 2,500 (estimate) | 2,375 | `syn-t1` |
-| engine setup slack, SS with OCV | 0 | -7.2 ps (sign-off) | `e10` |
-| engine hold slack, every corner | 0 | +3.0 ps at SS, +5.0 ps at TT, -28.9 ps at FF (sign-off) | `e10` |
-| top setup / hold slack, own paths | 0 | setup and removal met, hold -10.7 ps at FF on 8 ring inputs (sign-off) | `route-t4` |
-| every mode at SS and FF, flat timing | 0 | setup -2.2 ps (func, SS, an engine clock-gate enable), hold -19.0 ps (func, FF, demapper inputs) and -27.4 ps (scan, FF, engine input registers) | `flat-t4` |
-| skew over the core domain, flat | 100 ps | 300.6 ps at SS, 213.2 ps at FF | `flat-t4` |
+| engine setup slack, SS with OCV | 0 | -33.9 ps on one clock-gate enable (sign-off) | `e11` |
+| engine hold slack, every corner | 0 | +11.8 ps at SS, +11.9 ps at TT, +0.9 ps at FF (sign-off) | `e11` |
+| top setup / hold slack, own paths | 0 | setup -2.6 ps at SS (1 endpoint), hold -0.8 ps at FF in the scan modes (1 endpoint), removal met (sign-off) | `route-t5` |
+| every mode at SS and FF, flat timing | 0 | setup -91.0 ps (func, SS, BIST start into engine 4's step register), hold -71.8 ps (func, SS) and -58.3 ps (func, FF), both at the demapper inputs; -99.3 ps (scan, SS) at the first flop after `scan_in[8]` | `flat-t5` |
+| skew over the core domain, flat | 100 ps | 415.1 ps at SS, 288.4 ps at FF | `flat-t5` |
 | engine clock arrivals, SS (registers) | 50 ps spread (plan) | 335 to 440 ps | `cts-t2` |
-| engine utilization (cells, taps, banks) | 48% | 48.0% routed | `e10` |
-| channels between engines | at most 10 um | 9.18 um | `route-t4` |
-| SLVT share, engine / top | at most 28% | 11.1% / 4.4% | `e10`, `route-t4` |
-| hold-buffer area, engine / top | under 8% | 7.46% / 12.28% | `e10`, `route-t4` |
-| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t4` |
-| scan wiring, engine / block | under 5% | 4.92% / 5.64% of routed length | `e10`, `route-t4` |
-| scan shift through every chain | exact | engine and top netlists: 16 chains exact | `e10`, `route-t4` |
+| engine utilization (cells, taps, banks) | 48% | 48.7% routed | `e11` |
+| channels between engines | at most 10 um | 9.72 um | `route-t5` |
+| SLVT share, engine / top | at most 28% | 11.6% / 4.3% | `e11`, `route-t5` |
+| hold-buffer area, engine / top | under 8% | 9.17% / 13.70% | `e11`, `route-t5` |
+| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t5` |
+| scan wiring, engine / block | under 5% | 4.90% / 5.64% of routed length | `e11`, `route-t5` |
+| scan shift through every chain | exact | engine and top netlists: 16 chains exact | `e11`, `route-t5` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cell | top and engine final netlists: pass, 4 of 4 stuck cells reported at engine, bank and row | `route-t4` |
-| BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e10` |
-| engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.621% / 0.536% (sign-off) | `e10` |
-| top static IR drop, VDD / VSS | 1.8% | not measured with the engines drawing; 1.58% / 0.98% in a grid trial with the engines alone (own analysis, not sign-off) | `route-t4` |
+| BIST hand-off, final netlist | pass clean, report stuck cell | top and engine final netlists: pass, 4 of 4 stuck cells reported at engine, bank and row | `route-t5` |
+| BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e11` |
+| engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.519% / 0.589% (sign-off) | `e11` |
+| top static IR drop, VDD / VSS | 1.8% | 2.95% / 2.23% (sign-off) | `route-t5` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 
 The bench, mutant and coverage figures of the top come from the RTL and
@@ -83,8 +86,9 @@ model of `a289128`.
 
 Closed: specification, interface and review documents; bit-exact model with
 memory-map enumeration; full RTL of both levels; testbench with mutants and
-coverage in CI; both levels routed to GDS with a full sign-off run, the top
-on the views of the engine that this commit builds; the project's own
+coverage in CI; both levels routed to GDS from one clean build with a full
+sign-off run (the top's drc still running at this commit), the top on the
+views of the engine that this commit builds; the project's own
 checks, each seen to fail on a broken input; the scan paths' exceptions
 with their proof (`scripts/scan_select.tcl`).
 
@@ -94,33 +98,39 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- The engine (`e10`) misses setup by 7.2 ps on one clock-gate enable and hold
-  by 28.9 ps at FF into its input word registers, whose leaf sees 374 ps of
-  slew on global-route parasitics from a level-2 clock wire that the
-  placement estimate read as a few ps; the same leaf puts port registers up
-  to 111 ps from the mean (limit 50). 5 clock pins and 14 data pins break
-  their slew limits, and the drop is 0.621% against 0.6%.
-- The top (`route-t4`) misses hold at FF by 10.7 ps on 8 ring inputs; 30
-  clock pins of the strips slew up to 90.5 ps against 60 (46 in
-  `route-t3`), and 4 pins up to 349 ps against 320.
-- The top's drc and IR drop of `route-t4` have no valid result: drc had not
-  finished when the machine stopped, and the ir check read the engines at
-  0 W from a stale engine report. `route-t3`, on the older grid, passed drc
-  and dropped 3.54% on VDD.
+- The engine (`e11`) misses setup by 33.9 ps at SS on one clock-gate
+  enable, whose AO21x1 driver slews 310 ps over a 16 um wire. Its far
+  register rule put one split buffer at the centroid of two far sinks on
+  either side of a leaf, 61 um from collar 8's BIST compare register, which
+  then slews 277 ps at TT, arrives latest in the whole core domain and took
+  12 hold buffers on its shift hop. 11 port registers lie up to 70 ps from
+  the mean (limit 50), 20 pins break the slew limit, and hold buffers are
+  9.17% of its cell area against 8%. `e10` met the hold-buffer share and
+  had setup -7.2 ps, but missed hold by 28.9 ps and the drop by 0.021%.
+- The top (`route-t5`) misses setup by 2.6 ps on one BIST start output
+  into engine 4 and hold by 0.8 ps on one scan input at FF; 27 clock pins
+  of the strips slew up to 86.6 ps against 60, and 3 pins up to 360 ps
+  against 320.
+- The top's static IR drop is 2.95% on VDD at engine 3's supply pins and
+  2.23% on VSS at engine 2's, against 1.8%. Sign-off draws each engine's
+  current at the middle of each of its M6 supply pins; the drop is worst
+  there.
 - The RTL and equivalence comparisons report engine 0's 16 `scan_in` pins,
   which synthesis ties and the layout threads into the chains from the
   bottom strip. The sign-off configuration can list only ports as
-  inserted, so this stays pending as a limit of the command; the engine's
-  own rtl and equiv checks (which hold its `scan_en` at 0 and list its scan
-  ports as inserted) and the top's scan shift run stand in. Every register
-  and output of the top is proved equal to the RTL.
-- Flat timing misses setup by 2.2 ps inside the engines (the engine's own
-  clock-gate miss), hold at FF by 19.0 ps at the demapper inputs and by
-  27.4 ps at the engines' input registers in the scan modes, and the
-  core-domain skew is 300.6 ps at SS against 100, most of it inside the
-  engines, whose registers and banks spread about 290 ps each.
+  inserted (a trial with the instance pins was refused: they match no
+  port), so this stays pending as a limit of the command; the engine's own
+  rtl and equiv checks (which hold its `scan_en` at 0 and list its scan
+  ports as inserted) and the top's scan shift run stand in. Every other
+  register and output of the top is proved equal to the RTL.
+- Flat timing (`flat-t5`) misses setup by 91.0 ps at SS from the top's BIST
+  start register, clocked 240 ps after engine 4's step register, into that
+  register; hold by 71.8 ps at SS and 58.3 ps at FF at the demapper inputs;
+  and the core-domain skew is 415 ps at SS against 100, the latest sink
+  being engine 4's collar 8 compare register. In the scan modes hold misses
+  by 99.3 ps at SS at the first flop after `scan_in[8]`.
 - The block's scan wiring is 5.64% against 5%, and the top's hold buffers
-  are 12.3% of its own cell area against 8%, most of them in the bottom
+  are 13.7% of its own cell area against 8%, most of them in the bottom
   strip on scan hops and ahead of the demapper input registers.
 - Six mutants survive, three a level (`runs/mutants.rst`).
 
