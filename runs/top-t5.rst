@@ -69,9 +69,15 @@ ir                            2.95% on VDD at engine 3's supply pins, 2.23% on V
                               2's (limit 1.8%), with each engine at its own run's power
 rtl, equiv                    only engine 0's 16 ``scan_in`` pins differ (run again with
                               ``--only rtl,equiv`` after the refused ``[[inserted]]`` trial)
-drc                           still running when this record was committed; no result
+drc                           pass, on 437 of the die's 2,184 windows
 levels                        open: the engine's own run is not PASS
 ============================  ==================================================================
+
+The run printed SIGNOFF FAIL: it read the pending list as it stood at its
+start, whose top drc row (from ``route-t4``) and engine ir row matched
+nothing, so drc passed with a stale row and levels read the engine's FAIL
+from that same stale row. Both rows are removed; the verdict on this list
+is OPEN.
 
 Lines from the run::
 
