@@ -79,3 +79,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 16000
+
+# Outline at RTL freeze: six engines at 48% utilization, channels of at most 10 um, both strips and the left margin
+[[goal]]
+figure = "die_area_um2"
+max = 217000

@@ -28,3 +28,8 @@ name = "ring_clk"
 modes = ["func", "bist", "scan_shift", "scan_capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: 48% utilization of the frozen engine's cells, taps and banks (13,995 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 29750
