@@ -49,8 +49,11 @@ lef = "$top_build/engine/ofec_engine.lef"
 gds = "$engine_build/results/asap7/ofec_engine/base/6_final.gds"
 lib = { slow = "$engine_build/abstract/ofec_engine_SS.lib", typical = "$engine_build/abstract/ofec_engine_TT.lib", fast = "$engine_build/abstract/ofec_engine_FF.lib" }
 
+# Synthesis ties engine 0's scan inputs, and the layout threads them into the chains from the
+# bottom strip. The engine's own equiv, with scan_en held at 0, shows that its scan inputs reach
+# nothing then, so holding them at 0 here hides no function.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine_0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chain stitching through the engines and lockup latches are added in the floorplan and placement steps"
