@@ -66,7 +66,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Slew and capacitance are repaired with a margin, since routed nets run longer than the estimates
 # (the first route left 431 pins over the 320 ps slew limit at SS).
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 10
 
 # Routing layers

@@ -49,21 +49,40 @@ foreach pin $bank_clock_pins {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     lassign [nearest_arrival $x $y $bank_arrival] net miss
+    set driver [clock_driver $net]
+    lassign [$driver getLocation] driver_x driver_y
+    set lead [expr {$bank_arrival - [arrival [get_pins [$driver getName]/Y]] \
+        - $::clock_wire_delay * double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
     connect_pin [get_nets [$net getName]] [dict get $bank_pins $pin]
-    lappend bank_drivers [list $pin [clock_driver $net]]
-    puts [format "Bank %s clocked from %s through a buffer, %.1f ps from the bank target" \
-        [[$pin getInst] getName] [$net getName] $miss]
+    lappend bank_drivers [list $pin $driver $lead]
+    puts [format "Bank %s clocked from %s through a buffer, %.1f ps from the bank target (%s)" \
+        [[$pin getInst] getName] [$net getName] $miss [expr {$lead > 0 ? "early" : "late"}]]
 }
 
 estimate_parasitics -placement
 set bank_index 0
+# A bank whose nearest net still clocks it early by more than half a delay step gets delay buffers
+# beside the bank: in run e11 bank 11's nearest net was the root, and the bank was clocked 75 ps
+# ahead of its target, which left hold repair a long march on its paths.
+set bank_delay_step 18.0
 foreach entry $bank_drivers {
-    lassign $entry pin driver
+    lassign $entry pin driver lead
     lassign [$driver getLocation] driver_x driver_y
     insert_buffer -buffer_cell $bank_buffer -load_pins [dict get $bank_pins $pin] \
         -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
         -buffer_name clock_bank_$bank_index -net_name clock_bank_net_$bank_index
     [$pin getNet] setSigType CLOCK
+    set delays [expr {int(round($lead / $bank_delay_step))}]
+    set box [$pin getBBox]
+    for {set index 0} {$index < $delays} {incr index} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [dict get $bank_pins $pin] \
+            -location [list [expr {double([$box xMin]) / $dbu - 2.0}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name clock_bank_delay_${bank_index}_$index -net_name clock_bank_delay_net_${bank_index}_$index
+        [$pin getNet] setSigType CLOCK
+    }
+    if {$delays > 0} {
+        puts [format "Bank %s: %d delay buffers for %.1f ps of lead" [[$pin getInst] getName] $delays $lead]
+    }
     incr bank_index
 }
 
@@ -132,32 +151,58 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
     if {$slew eq "INF" || $slew <= $clock_slew_limit} continue
     dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
 }
+# A split buffer serves far sinks that lie near each other. In run e11 one buffer stood at the
+# centroid of two far sinks on either side of a leaf, 61 um from one of them, whose clock pin then
+# slewed 277 ps at TT. The far sinks of a leaf are grouped by place first: the sink farthest from
+# the leaf's driver starts a group, which takes every other far sink within the group radius of it,
+# and each group gets its own buffer at its centroid.
+set clock_group_radius 12.0
 set split 0
 dict for {name sinks} $far_sinks {
     set net [$block findNet $name]
     lassign [[clock_driver $net] getLocation] driver_x driver_y
     set loads {}
-    set sum_x 0
-    set sum_y 0
     foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[$iterm getInst] getName] in $port_registers} continue
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu < $clock_split_distance} continue
-        lappend loads $pin
-        incr sum_x $x
-        incr sum_y $y
+        set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+        if {$distance < $clock_split_distance} continue
+        lappend loads [list $pin $x $y $distance]
     }
-    if {[llength $loads] == 0} continue
-    set count [llength $loads]
-    set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location $location \
-        -buffer_name clock_split_$split -net_name clock_split_net_$split
-    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
-    puts [format "%s split, %d far sinks on clock_split_%d at (%.1f, %.1f)" $name $count $split {*}$location]
-    incr split
+    set loads [lsort -real -decreasing -index 3 $loads]
+    while {[llength $loads] > 0} {
+        lassign [lindex $loads 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach load $loads {
+            lassign $load pin x y
+            if {double(abs($x - $seed_x) + abs($y - $seed_y)) / $dbu <= $clock_group_radius} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set loads $rest
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load pin x y
+            lappend pins $pin
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $group]
+        set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location $location \
+            -buffer_name clock_split_$split -net_name clock_split_net_$split
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        puts [format "%s split, %d far sinks on clock_split_%d at (%.1f, %.1f)" $name $count $split {*}$location]
+        incr split
+    }
 }
 
 # Delay buffers
