@@ -1,6 +1,51 @@
 # Bump array over the column, written out as feed points on the M9 straps
 
 set block [ord::get_db_block]
+
+# Every M6 supply segment of every engine must lie under an M7 strap of its net: the routing copy
+# of the engine's view states the segments at the strap phases that top.mk gives (engine_lef.py).
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box getTechLayer] == $m7 && ![$box isVia] } {
+        dict lappend m7_straps $net_name [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set segments 0
+set missed {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "ofec_engine" } continue
+  if { [$inst getOrient] ne "R0" } {
+    utl::error FLW 731 "[$inst getName] is placed [$inst getOrient]; the segment check reads engines at R0 only"
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set net_name [$mterm getName]
+    if { $net_name ni {VDD VSS} } continue
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if { [[$geometry getTechLayer] getName] ne "M6" } continue
+        set x_min [expr { $origin_x + [$geometry xMin] }]
+        set x_max [expr { $origin_x + [$geometry xMax] }]
+        incr segments
+        set covered 0
+        foreach strap [dict get $m7_straps $net_name] {
+          lassign $strap x0 x1
+          if { $x0 >= $x_min && $x1 <= $x_max } { set covered 1; break }
+        }
+        if { !$covered } { lappend missed "[$inst getName] $net_name $x_min [expr { $origin_y + [$geometry yMin] }]" }
+      }
+    }
+  }
+}
+if { [llength $missed] > 0 } {
+  utl::error FLW 730 "[llength $missed] of $segments engine M6 supply segments lie under no M7 strap of their net, first [lindex $missed 0]: check the strap phases of engine_lef.py"
+}
+puts "Engine supply segments: $segments, each under an M7 strap of its net"
 set pitch [expr { round($::env(BUMP_PITCH) * 1000) }]
 set pad [expr { round($::env(BUMP_PAD) * 1000) }]
 set core [$block getCoreArea]

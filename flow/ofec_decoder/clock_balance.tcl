@@ -1,21 +1,21 @@
 # Core clock arrivals at the engines' registers and the strips' registers
 
-# Engine insertion delay from its timing views (ps): max_clock_tree_path at SS, min at FF
-proc engine_insertion {lib_file kind} {
-    set file [open $lib_file]
-    set text [read $file]
-    close $file
-    if {![regexp -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text span]} {
-        error "no core_clk pin in $lib_file"
+# Engine insertion delay (ps): the mean arrival of the engine's flops from its clock port, late at
+# SS and early at FF, as the views' step writes it beside each view. The views' max_clock_tree_path
+# follows the engine's latest register alone, and a top balanced to it (route-t5) clocked its strips
+# 240 ps after the engines' registers in the flat run.
+proc engine_insertion {file kind} {
+    if {![file exists $file]} {
+        error "no engine insertion file $file: write the engine's views again"
     }
-    set text [string range $text [lindex $span 0] end]
-    set at [string first "timing_type : ${kind}_clock_tree_path" $text]
-    if {$at < 0} {
-        utl::warn FLW 720 "$lib_file gives core_clk no ${kind}_clock_tree_path, so its insertion delay is taken as 0."
-        return 0.0
+    set handle [open $file]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    lassign [lindex $lines end] count late_mean early_mean
+    if {![string is double -strict $late_mean] || ![string is double -strict $early_mean] || $count < 1} {
+        error "$file: unreadable insertion line '[lindex $lines end]'"
     }
-    regexp {values\s*\(\s*"([^"]+)"} [string range $text $at end] -> values
-    return [tcl::mathfunc::max {*}[split [string map {" " ""} $values] ,]]
+    return [expr {$kind eq "late" ? $late_mean : $early_mean}]
 }
 
 # Clock pins of the registers below a clock net, through buffers, inverters and clock gates
@@ -56,8 +56,8 @@ proc branch_arrivals {} {
     if {[info exists ::env(ENGINE_CLOCK_INSERTION)] && $::env(ENGINE_CLOCK_INSERTION) ne ""} {
         lassign [concat $::env(ENGINE_CLOCK_INSERTION) $::env(ENGINE_CLOCK_INSERTION)] late_insertion early_insertion
     } else {
-        set late_insertion [engine_insertion $::env(ENGINE_LIB_SLOW) max]
-        set early_insertion [engine_insertion $::env(ENGINE_LIB_FAST) min]
+        set late_insertion [engine_insertion $::env(ENGINE_INSERTION_SLOW) late]
+        set early_insertion [engine_insertion $::env(ENGINE_INSERTION_FAST) early]
     }
     set arrivals [dict create]
     foreach inst [$block getInsts] {

@@ -22,11 +22,13 @@ ENGINE_VIEWS ?= $(OFEC_ROOT)/build/flow-engine/abstract
 ENGINE_LEF ?= $(ENGINE_VIEWS)/ofec_engine.lef
 export ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/ofec_engine_SS.lib
 export ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/ofec_engine_FF.lib
+export ENGINE_INSERTION_SLOW ?= $(ENGINE_VIEWS)/ofec_engine_SS.insertion
+export ENGINE_INSERTION_FAST ?= $(ENGINE_VIEWS)/ofec_engine_FF.insertion
 export ENGINE_SCAN_CHAINS ?= $(ENGINE_VIEWS)/ofec_engine_scan_chains.txt
 
-# The strips are balanced to the engines' insertion delay, read from the views' clock tree paths.
-# Views of a placed engine have ideal clocks, so their arcs count no insertion delay while their clock
-# tree path is the delay of the unbuffered clock net. Such views are used with ENGINE_CLOCK_INSERTION=0.
+# The strips are balanced to the engines' register insertion delay, written beside the views.
+# Views of a placed engine have ideal clocks and count no insertion delay, so they are used with
+# ENGINE_CLOCK_INSERTION=0.
 export ENGINE_CLOCK_INSERTION ?=
 export ADDITIONAL_LEFS = $(ENGINE_LEF)
 export ADDITIONAL_LIBS = $(ENGINE_LIB_SLOW)

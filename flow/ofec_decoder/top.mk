@@ -11,10 +11,14 @@ TOP_CORES ?= 8
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ofec_decoder/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
     ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_LEF=$(TOP_ENGINE_LEF)
 
-# Routing copy of the engine view, whose M6 obstruction the floorplan replaces
+# Routing copy of the engine view, whose M6 obstruction the floorplan replaces, with the supply pins
+# stated as segments under the top's M7 straps. The phases are the straps' centres from an engine's
+# origin (um): the engines stand at x = 21.168 um, and the grid puts M7 VDD straps at 4.43 um and
+# VSS straps at 1.73 um from the die's edge, every 5.4 um. The grid step checks every segment.
+TOP_ENGINE_STRAPS ?= VDD=4.862 VSS=2.162
 $(TOP_ENGINE_LEF): $(ENGINE_VIEWS)/ofec_engine.lef flow/ofec_decoder/engine_lef.py
 	mkdir -p $(dir $@)
-	$(PYTHON) flow/ofec_decoder/engine_lef.py $< $@ M6
+	$(PYTHON) flow/ofec_decoder/engine_lef.py $< $@ M6 $(TOP_ENGINE_STRAPS)
 
 # Stages
 .PHONY: top-synth top-floorplan top-place top-place-repair top-cts top-global-route top-route top-final
@@ -43,6 +47,16 @@ top-route:
 top-final:
 	$(TOP_ORFS) finish ENGINE_GDS=$(wildcard $(ENGINE_RELEASE)/6_final.gds)
 	$(MAKE) top-scan-chains TOP_SCAN_STAGE=6_final
+
+# The grid step must stop when an engine's supply segments miss the M7 straps.
+.PHONY: top-segments-break
+top-segments-break:
+	status=0; $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_decoder/segments_break.tcl RUN_LOG_NAME_STEM=segments_break \
+	    >$(TOP_WORK)/segments_break.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "FLW-0730" $(TOP_WORK)/segments_break.log; then \
+	    echo "the segment check passed an engine off the strap phases"; exit 1; \
+	fi
+	echo "the segment check stops on an engine off the strap phases, as it must"
 
 # Engine scan segments, traced from the engine database that the views come from
 ENGINE_SCAN_ODB ?= $(ENGINE_ABSTRACT_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb
