@@ -8,6 +8,7 @@ JOBS ?= 4
 
 include flow/flow.mk
 include flow/ofec_decoder/top.mk
+include flow/views.mk
 
 .PHONY: all test model-test map-check cases cases-check unit-test bench bench-engine mutants early-top signoff
 
