@@ -176,6 +176,61 @@ verdict [expr {$hold_share < $target}] hold_buffers \
     [format "%.2f%%: %d buffers named hold<N> take %.1f of %.1f um2 of standard-cell area, target under %s%%" \
         $hold_share $hold_count $hold_area $cell_area $target]
 
+# Hold buffers by cause
+# Each buffer is charged to the first pin past the string of buffers that it stands in: a scan
+# input (SI), a macro pin, a flop's data or other input, or a block output port. A string that
+# starts at a block input port is charged to that port instead.
+proc buffer_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+proc hold_cause {inst} {
+    set net [[$inst findITerm A] getNet]
+    for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+        if {[llength [$net getBTerms]] > 0} { return "block input port" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![buffer_cell $driver]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    set net [[$inst findITerm Y] getNet]
+    for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend sinks $iterm }
+        }
+        if {[llength $sinks] == 0} {
+            return [expr {[llength [$net getBTerms]] > 0 ? "block output port" : "unloaded"}]
+        }
+        set sink [lindex $sinks 0]
+        set sink_inst [$sink getInst]
+        if {[llength $sinks] == 1 && [buffer_cell $sink_inst]} {
+            set net [[$sink_inst findITerm Y] getNet]
+            continue
+        }
+        set pin [[$sink getMTerm] getName]
+        if {[[$sink_inst getMaster] isBlock]} { return "macro input" }
+        if {$pin eq "SI"} { return "scan input (SI)" }
+        if {[[$sink_inst getMaster] isSequential]} { return "register data input" }
+        return "logic input"
+    }
+    return "unresolved"
+}
+set causes [dict create]
+set cause_area [dict create]
+foreach inst $cells {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    set cause [hold_cause $inst]
+    dict incr causes $cause
+    set area [expr {[dict exists $cause_area $cause] ? [dict get $cause_area $cause] : 0.0}]
+    dict set cause_area $cause [expr {$area + [um2 [[$inst getMaster] getArea]]}]
+}
+dict for {cause count} $causes {
+    puts [format "INFO hold buffers, %s: %d buffers, %.1f um2" $cause $count [dict get $cause_area $cause]]
+}
+
 # Scan chains
 # A chain runs from scan_in[i] through scan flops (SI in, QN out), lockup latches and, at the top,
 # the engines' segments to scan_out[i]. Buffers, inverters and delay cells between them are passed.
