@@ -9,6 +9,8 @@ JOBS ?= 4
 include flow/flow.mk
 include flow/ofec_decoder/top.mk
 include flow/views.mk
+include flow/scan_definitions.mk
+include flow/bist_handoff.mk
 
 .PHONY: all test model-test map-check cases cases-check unit-test bench bench-engine mutants early-top signoff
 

@@ -31,15 +31,11 @@ Survivors that remain:
 =======  ===========================================  =====================================
 level    mutant                                       why no port shows it
 =======  ===========================================  =====================================
-top      a collar's held write bit keeps its value    the extra read register load lands
-         through reset                                in a step in which the crossbar never
+top      a collar's held write bit forced to 0 in     the extra read register load lands
+         every cycle                                  in a step in which the crossbar never
                                                       selects that bank
 top      output stage's local reset stuck inactive    engine 5's output registers are reset
                                                       first, so the stage only takes zeros
-top      BIST controller's selected failure stuck     needs a failing bank, which the bench
-         at 0                                         cannot make; the gate-level BIST run
-                                                      of tests/gate injects stuck cells and
-                                                      reads the failure, outside the draw
 engine   status settle counter bit 2 inverted         the counter reaches all ones on the
                                                       same cycle (equivalent)
 engine   collar access enable kept through reset      a stale read after reset is never
@@ -47,3 +43,27 @@ engine   collar access enable kept through reset      a stale read after reset i
 engine   slot 1 count not reset                       each slot count is reloaded before a
                                                       received block can use it
 =======  ===========================================  =====================================
+
+BIST controller's failure flag
+==============================
+
+The top's mutant that holds the BIST controller's selected failure at 0
+(mutant 110 of the draw) needs a failing bank to show, which the design's
+own bench cannot make. An extra RTL bench, ``tb/ofec_bist_fault_tb.sv``,
+runs the BIST pass with a bank model that holds one bit stuck
+(``tests/gate/bank_model.v`` with ``BANK_STUCK_BIT``) at three places:
+engine 2, bank 7, row 53, bit 17 stuck at 1; engine 0, bank 0, row 0,
+bit 0 stuck at 0; engine 5, bank 11, row 255, bit 63 stuck at 1. Each run
+checks the status word against the engine, bank and row of its stuck cell.
+It is listed under ``[[extra_bench]]`` of ``signoff/ofec_decoder.toml``.
+
+A trial sign-off run with that entry (``--only design,bench,mutants``)
+caught the mutant (``BENCH FAIL: status 00002, expected 3feee``), and the
+top's control draw rose to 18 of 20; all modules stayed at 30 of 30.
+Sign-off notes that an extra bench does not count at a release, so by the
+design's own bench the figure stays 17 of 20 there.
+
+The entry for the held write bit above was corrected from the mutated
+netlist: the mutant forces the bit to 0 in every cycle rather than keeping
+it through reset. Its reason stands.
+

@@ -49,6 +49,19 @@ lef = "$top_build/engine/ofec_engine.lef"
 gds = "$engine_build/results/asap7/ofec_engine/base/6_final.gds"
 lib = { slow = "$engine_build/abstract/ofec_engine_SS.lib", typical = "$engine_build/abstract/ofec_engine_TT.lib", fast = "$engine_build/abstract/ofec_engine_FF.lib" }
 
+# The BIST controller's failure record shows only with a failing bank. This bench's bank model
+# defines fakeram_256x64 itself with one bit stuck, so sign-off uses it in place of the [[macro]]
+# model for this bench alone.
+[[extra_bench]]
+top = "ofec_bist_fault_tb"
+files = ["tests/gate/bank_model.v", "tb/ofec_bist_fault_tb.sv"]
+defines = ["BANK_STUCK_BIT"]
+plusargs = [
+    "+stuck_engine=2 +stuck_bank=7 +stuck_row=53 +stuck_bit=17 +stuck_value=1",
+    "+stuck_engine=0 +stuck_bank=0 +stuck_row=0 +stuck_bit=0 +stuck_value=0",
+    "+stuck_engine=5 +stuck_bank=11 +stuck_row=255 +stuck_bit=63 +stuck_value=1",
+]
+
 # Synthesis ties engine 0's scan inputs, and the layout threads them into the chains from the
 # bottom strip. The engine's own equiv, with scan_en held at 0, shows that its scan inputs reach
 # nothing then, so holding them at 0 here hides no function.

@@ -1,6 +1,6 @@
-// Bank model of the gate-level runs. By default it is the project's overwriting model.
-// BANK_STUCK_BIT adds one stuck cell placed by plusargs, and BANK_ACCESS_COUNT counts
-// the cycles in which a bank is enabled.
+// Bank model of the gate-level runs and the BIST fault bench. By default it is the
+// project's overwriting model. BANK_STUCK_BIT adds one stuck cell placed by plusargs,
+// and BANK_ACCESS_COUNT counts the cycles in which a bank is enabled.
 
 `ifdef BANK_STUCK_BIT
 `define BANK_VARIANT

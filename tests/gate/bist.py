@@ -15,15 +15,24 @@ import verilate
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
-# Stuck cells: engine, bank, row, bit, stuck value. The third is the example
-# of the interface document, whose status must read 0x0D5D6.
-STUCK_CELLS = [
-    (0, 0, 0, 0, 1),
-    (5, 11, 255, 63, 0),
-    (2, 7, 0x35, 17, 1),
-    (3, 5, 128, 40, 0),
+# Stuck cells: engine, bank, row, bit, each stuck at 0 and at 1. The first
+# and last words of the column, the example of Ports and registers (Memory
+# BIST) and one more mid-array bit.
+PLACES = [
+    (0, 0, 0, 0),
+    (5, 11, 255, 63),
+    (2, 7, 0x35, 17),
+    (3, 5, 128, 40),
 ]
-BROKEN_CELL = (4, 3, 17, 5, 1)
+STUCK_CELLS = [(*place, value) for place in PLACES for value in (0, 1)]
+
+# That example, stuck at 1 in engine 2, bank 7, row 0x35
+EXAMPLE = ((2, 7, 0x35, 17, 1), "0d5d6")
+
+# Broken inputs: a clean case with a stuck cell hidden in it, and a report
+# checked against the row after the stuck cell's
+HIDDEN_CELL = (4, 3, 17, 5, 1)
+WRONG_ROW_CELL = (2, 7, 0x35, 17, 1)
 
 
 def verdict(message, passed):
@@ -35,6 +44,10 @@ def plusargs(cell):
     engine, bank, row, bit, value = cell
     return [f"+stuck_engine={engine}", f"+stuck_bank={bank}", f"+stuck_row={row}", f"+stuck_bit={bit}",
             f"+stuck_value={value}"]
+
+
+def case_name(cell):
+    return "stuck_e{}_b{}_r{}_bit{}_sa{}".format(*cell)
 
 
 def run(image, name, arguments, build):
@@ -56,8 +69,9 @@ def main():
     parser.add_argument("--top-netlist", type=pathlib.Path,
                         help="the top's gate netlist; without it the top is its RTL")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build/sims/bist")
-    parser.add_argument("--break", dest="broken", action="store_true",
-                        help="run the clean-memory case with a stuck cell hidden in engine 4, bank 3")
+    parser.add_argument("--break", dest="broken", choices=("hidden", "row"),
+                        help="hidden: the clean case with a stuck cell in engine 4, bank 3; "
+                             "row: the example's stuck cell checked against row 0x36")
     args = parser.parse_args()
 
     started = time.time()
@@ -71,7 +85,7 @@ def main():
         if not path.is_file():
             return verdict(f"netlist {path} does not exist", False)
     try:
-        models = cells.cell_models(ROOT / "build/sims/cells", build, netlists)
+        models = cells.cell_models(build.parent / "cells", build, netlists)
     except cells.CellError as error:
         return verdict(str(error), False)
 
@@ -87,7 +101,7 @@ def main():
     # Two images: the project's bank model, and the variant with a stuck cell
     try:
         builds = []
-        if not args.broken:
+        if args.broken is None:
             builds.append(verilate.start(build / "clean", "bist_tb", sources, include, depends))
         builds.append(verilate.start(build / "stuck", "bist_tb", sources, [*include, "-DBANK_STUCK_BIT"], depends))
         for finish in builds:
@@ -96,34 +110,35 @@ def main():
     except verilate.BuildError as error:
         return verdict(str(error), False)
 
-    cases = []
-    if args.broken:
-        cases.append(("clean_with_hidden_stuck_cell", build / "stuck/Vbist_tb", [*plusargs(BROKEN_CELL), "+expect_clean"]))
+    stuck_image = build / "stuck/Vbist_tb"
+    if args.broken == "hidden":
+        cases = [("clean_with_hidden_stuck_cell", stuck_image, [*plusargs(HIDDEN_CELL), "+expect_clean"], HIDDEN_CELL)]
+    elif args.broken == "row":
+        cases = [(case_name(WRONG_ROW_CELL) + "_expect_r54", stuck_image,
+                  [*plusargs(WRONG_ROW_CELL), f"+expect_row={WRONG_ROW_CELL[2] + 1}"], WRONG_ROW_CELL)]
     else:
-        cases.append(("clean", build / "clean/Vbist_tb", []))
-        for cell in STUCK_CELLS:
-            name = "stuck_e{}_b{}_r{}_bit{}_sa{}".format(*cell)
-            cases.append((name, build / "stuck/Vbist_tb", plusargs(cell)))
+        cases = [("clean", build / "clean/Vbist_tb", [], None)]
+        cases += [(case_name(cell), stuck_image, plusargs(cell), cell) for cell in STUCK_CELLS]
 
     with ThreadPoolExecutor(max_workers=2) as pool:
         results = list(pool.map(lambda case: run(case[1], case[0], case[2], build), cases))
 
     failures = []
-    for (name, _, _), (passed, detail) in zip(cases, results):
-        print(f"{name:34} {'pass' if passed else 'FAIL'}  {detail}")
+    for (name, _, _, cell), (passed, detail) in zip(cases, results):
+        print(f"{name:40} {'pass' if passed else 'FAIL'}  {detail}")
         if not passed:
             failures.append(f"{name}: {detail}")
-    example = "stuck_e2_b7_r53_bit17_sa1"
-    for (name, _, _), (passed, detail) in zip(cases, results):
-        if name == example and passed and not detail.startswith("status 0d5d6 "):
-            failures.append(f"{name}: the interface document's example reads 0x0D5D6, not {detail.split()[1]}")
+        if passed and cell == EXAMPLE[0] and not detail.startswith(f"status {EXAMPLE[1]} "):
+            failures.append(f"{name}: the example of Ports and registers reads 0x{EXAMPLE[1].upper()}, "
+                            f"not {detail.split()[1]}")
 
     seconds = time.time() - started
     where = "top netlist" if args.top_netlist else "top RTL"
     if failures:
         return verdict(f"{len(failures)} of {len(cases)} runs failed, first: {failures[0]} ({seconds:.0f} s)", False)
-    return verdict(f"clean banks pass and {len(STUCK_CELLS)} stuck cells are reported at their engine, bank and row "
-                   f"({where} with {args.engine_netlist.name}, {seconds:.0f} s)", True)
+    return verdict(f"clean banks pass and {len(STUCK_CELLS)} stuck cells of {len(PLACES)} places, each stuck at 0 "
+                   f"and at 1, are reported at exactly their engine, bank and row ({where} with "
+                   f"{args.engine_netlist.name}, {seconds:.0f} s)", True)
 
 
 if __name__ == "__main__":

@@ -153,17 +153,26 @@ module bist_tb;
   int stuck_engine = -1;
   int stuck_bank = -1;
   int stuck_row = -1;
+  int expect_row = -1;
 
   function automatic logic [17:0] expected_status();
     if (stuck_engine < 0)
       return 18'h00002;
-    return {8'(stuck_row), 4'(stuck_bank), 3'(stuck_engine), 1'b1, 1'b1, 1'b0};
+    return {8'(expect_row), 4'(stuck_bank), 3'(stuck_engine), 1'b1, 1'b1, 1'b0};
   endfunction
 
   function automatic string describe(logic [17:0] status);
     return $sformatf("%05h (busy %0d, done %0d, fail %0d, engine %0d, bank %0d, row %0d)", status,
                      status[0], status[1], status[2], status[5:3], status[9:6], status[17:10]);
   endfunction
+
+  // Pass length seen on dm_ready
+  bit watching = 1'b0;
+  int ready_low_cycles = 0;
+
+  always @(posedge core_clk)
+    if (watching && dm_ready !== 1'b1)
+      ready_low_cycles++;
 
   // Run
   initial begin
@@ -177,8 +186,12 @@ module bist_tb;
       if (!$value$plusargs("stuck_bank=%d", stuck_bank) || !$value$plusargs("stuck_row=%d", stuck_row))
         fail("stuck_engine is given without stuck_bank and stuck_row");
     end
+    expect_row = stuck_row;
+
+    // The negative tests expect a clean pass or another row than the stuck cell's
     if ($test$plusargs("expect_clean"))
       stuck_engine = -1;
+    void'($value$plusargs("expect_row=%d", expect_row));
 
     // Power-on resets, released one domain at a time
     #0.2;
@@ -200,6 +213,7 @@ module bist_tb;
       fail($sformatf("IDCODE reads %08h", result));
 
     // Pass
+    watching = 1'b1;
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, 32'h1, result);
     started = $realtime;
@@ -225,8 +239,10 @@ module bist_tb;
     repeat (20) @(posedge core_clk);
     if (dm_ready !== 1'b1)
       fail("dm_ready is low after the pass");
+    watching = 1'b0;
 
-    summary = $sformatf("status %s, read %0.1f us after the request", describe(status), (ended - started) / 1000.0);
+    summary = $sformatf("status %s, dm_ready low %0d cycles, read %0.1f us after the request", describe(status),
+                        ready_low_cycles, (ended - started) / 1000.0);
     finished = 1'b1;
     $finish;
   end

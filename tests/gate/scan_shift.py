@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a gate netlist."""
+"""Scan shift simulation through every chain of a gate netlist, with a check of the chain definitions."""
 
 import argparse
 import pathlib
@@ -69,7 +69,319 @@ def patterns(chains, cycles, seed):
     return rows
 
 
-def write_bench(path, top, ports, clock, cycles):
+class DefinedChain:
+    def __init__(self, index):
+        self.index = index
+        self.scan_in = None
+        self.scan_out = None
+        self.length = None
+        self.latches = None
+        self.output_inverted = None
+        self.elements = []
+
+    @property
+    def flops(self):
+        return sum(1 for element in self.elements if element["kind"] == "flop")
+
+
+def read_chain_file(path):
+    """Protocol and chains of a chain file written by flow/ofec_decoder/scan_definitions.py."""
+    protocol = {}
+    chains = {}
+    chain = None
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        where = f"{path.name}, line {number}"
+        if not fields or fields[0].startswith("#"):
+            continue
+        key = fields[0]
+        if chain is None:
+            if key == "chain" and len(fields) == 2 and fields[1].isdigit():
+                chain = DefinedChain(int(fields[1]))
+            elif key == "design" and len(fields) == 2:
+                protocol["design"] = fields[1]
+            elif key == "clock" and len(fields) == 3 and fields[2].isdigit():
+                protocol["clock"] = fields[1]
+                protocol["period"] = int(fields[2])
+            elif key == "test_mode" and len(fields) == 2 and fields[1] in ("0", "1"):
+                protocol["test_mode"] = int(fields[1])
+            elif key == "scan_en" and len(fields) == 5 and fields[1::2] == ["shift", "capture"] \
+                    and all(value in ("0", "1") for value in fields[2::2]):
+                protocol["scan_en"] = int(fields[2])
+            elif key == "chains" and len(fields) == 2 and fields[1].isdigit():
+                protocol["chains"] = int(fields[1])
+            else:
+                raise netlist.ChainError(f"{where}: cannot read '{line.strip()}'")
+            continue
+        if key in ("scan_in", "scan_out") and len(fields) == 2:
+            setattr(chain, key, fields[1])
+        elif key in ("length", "latches", "output_inverted") and len(fields) == 2 and fields[1].isdigit():
+            setattr(chain, key, int(fields[1]))
+        elif key in ("flop", "latch") and len(fields) == 6 and fields[2] in ("rise", "fall") and fields[3] in ("0", "1"):
+            position = len([element for element in chain.elements if element["kind"] == "flop"]) + 1
+            if fields[1] != (str(position) if key == "flop" else "-"):
+                raise netlist.ChainError(f"{where}: position {fields[1]} out of order")
+            chain.elements.append({"kind": key, "edge": fields[2], "inverted": int(fields[3]),
+                                   "cell": fields[4], "name": fields[5]})
+        elif key == "end" and len(fields) == 1:
+            if None in (chain.scan_in, chain.scan_out, chain.length, chain.latches, chain.output_inverted) \
+                    or chain.index in chains:
+                raise netlist.ChainError(f"{where}: chain {chain.index} is incomplete or given twice")
+            if chain.length != chain.flops or chain.latches != len(chain.elements) - chain.flops:
+                raise netlist.ChainError(f"{where}: chain {chain.index} gives length {chain.length} and "
+                                         f"latches {chain.latches} but lists {chain.flops} flops "
+                                         f"and {len(chain.elements) - chain.flops} latches")
+            chains[chain.index] = chain
+            chain = None
+        else:
+            raise netlist.ChainError(f"{where}: cannot read '{line.strip()}'")
+    missing = {"design", "clock", "test_mode", "scan_en", "chains"} - set(protocol)
+    if chain is not None or missing:
+        raise netlist.ChainError(f"{path.name} ends inside a chain or lacks {', '.join(sorted(missing))}")
+    if sorted(chains) != list(range(protocol["chains"])):
+        raise netlist.ChainError(f"{path.name} announces {protocol['chains']} chains and defines {len(chains)}")
+    return protocol, [chains[index] for index in sorted(chains)]
+
+
+def read_def_chains(path, design):
+    """Chains of a DEF SCANCHAINS section, each a START pin, ORDERED elements and a STOP pin."""
+    tokens = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        tokens += line.split("#")[0].split()
+    if "SCANCHAINS" not in tokens or "DESIGN" not in tokens or tokens[tokens.index("DESIGN") + 1] != design:
+        raise netlist.ChainError(f"{path.name} has no SCANCHAINS section for {design}")
+    position = tokens.index("SCANCHAINS")
+
+    def take(*expected):
+        nonlocal position
+        found = tokens[position:position + len(expected)]
+        if any(want is not None and got != want for want, got in zip(expected, found)) or len(found) != len(expected):
+            raise netlist.ChainError(f"{path.name}: expected {' '.join(e or 'NAME' for e in expected)}, "
+                                     f"found {' '.join(found) or 'the end of the file'}")
+        position += len(expected)
+        return found
+
+    def following():
+        return tokens[position] if position < len(tokens) else ""
+
+    count = take("SCANCHAINS", None, ";")[1]
+    if not count.isdigit():
+        raise netlist.ChainError(f"{path.name}: SCANCHAINS gives no count")
+    chains = []
+    while following() == "-":
+        name = take("-", None)[1]
+        if not name.startswith("chain_") or not name[6:].isdigit():
+            raise netlist.ChainError(f"{path.name}: chain {name} is not named chain_N")
+        chain = DefinedChain(int(name[6:]))
+        chain.scan_in = take("+", "START", "PIN", None)[3]
+        while tokens[position:position + 2] == ["+", "ORDERED"]:
+            position += 2
+            while following() not in ("+", ""):
+                instance, _, _, into, _, _, _, out, _ = take(None, "(", "IN", None, ")", "(", "OUT", None, ")")
+                kind = {("SI", "QN"): "flop", ("D", "Q"): "latch"}.get((into, out))
+                if kind is None:
+                    raise netlist.ChainError(f"{path.name}: {instance} is chained from {into} to {out}")
+                chain.elements.append({"kind": kind, "name": instance.replace("\\", "")})
+        chain.scan_out = take("+", "STOP", "PIN", None, ";")[3]
+        chain.length = chain.flops
+        chains.append(chain)
+    take("END", "SCANCHAINS")
+    if [chain.index for chain in chains] != list(range(int(count))):
+        raise netlist.ChainError(f"{path.name} announces {count} chains and defines chains "
+                                 f"{[chain.index for chain in chains]}")
+    return chains
+
+
+class ChainWalker:
+    """Flops and latches of the netlist's chains in shift order, with polarity and clock edge."""
+
+    def __init__(self, design, clock):
+        self.design = design
+        self.clock = clock
+        self.drivers = {}
+
+    def driver(self, module, bit):
+        if module.name not in self.drivers:
+            table = {}
+            for cell_name, cell in module.cells.items():
+                for port, direction in cell.get("port_directions", {}).items():
+                    if direction == "output":
+                        for net in cell["connections"].get(port, []):
+                            table[net] = (cell_name, port)
+            self.drivers[module.name] = table
+        return self.drivers[module.name].get(bit)
+
+    def clock_root(self, module, bit):
+        """Input port that clocks a net, through buffers, inverters and clock gates, and the inversions."""
+        inversions = 0
+        for _ in range(64):
+            for name, port in module.ports.items():
+                if port["direction"] == "input" and bit in port["bits"]:
+                    return name, inversions
+            found = self.driver(module, bit)
+            if found is None:
+                return None, inversions
+            cell_name, _ = found
+            kind = module.cells[cell_name]["type"]
+            if netlist.INVERTER.match(kind):
+                inversions += 1
+            elif not netlist.BUFFER.match(kind) and not kind.startswith("ICG"):
+                return None, inversions
+            source = "CLK" if kind.startswith("ICG") else "A"
+            bit = module.cells[cell_name]["connections"][source][0]
+        return None, inversions
+
+    def through(self, module, bit, outside):
+        """Clock root of a net and its inversions, followed out of the module when it is an engine's."""
+        root, inversions = self.clock_root(module, bit)
+        if outside is not None and root == self.clock:
+            root, inversions = outside[0], outside[1] + inversions
+        return root, inversions
+
+    def edge(self, module, cell_name, kind, outside):
+        root, inversions = self.through(module, module.cells[cell_name]["connections"].get("CLK", [None])[0], outside)
+        if root != self.clock:
+            return f"clocked from {root}"
+        rising = (kind == "flop") == (inversions % 2 == 0)
+        return "rise" if rising else "fall"
+
+    def chain(self, index):
+        top = self.design.modules[self.design.top]
+        elements = []
+        inversions = 0
+
+        def walk(module, bit, prefix, outside):
+            nonlocal inversions
+            while True:
+                found = self.design.successors(module, bit)
+                if len(found) != 1:
+                    raise netlist.ChainError(f"{len(found)} scan loads in {prefix or module.name} "
+                                             f"after {len(elements)} elements")
+                step, target, _, hop = found[0]
+                inversions += hop
+                if step == "exit":
+                    return target
+                if step == "enter":
+                    cell_name, entry = target
+                    cell = module.cells[cell_name]
+                    inner = self.design.modules[cell["type"]]
+                    clock = self.through(module, cell["connections"].get(self.clock, [None])[0], outside)
+                    leaving = walk(inner, inner.ports["scan_in"]["bits"][entry], f"{prefix}{cell_name}/", clock)
+                    bit = cell["connections"]["scan_out"][leaving]
+                else:
+                    elements.append({"kind": step, "name": prefix + target, "cell": module.cells[target]["type"],
+                                     "inverted": inversions % 2, "edge": self.edge(module, target, step, outside)})
+                    inversions += 1 if step == "flop" else 0
+                    bit = module.output_bit(target, "QN" if step == "flop" else "Q")
+                if not isinstance(bit, int):
+                    raise netlist.ChainError(f"an unconnected output after {len(elements)} elements")
+
+        leaving = walk(top, top.ports["scan_in"]["bits"][index], "", None)
+        return elements, leaving, inversions % 2
+
+    def exists(self, name):
+        module = self.design.modules[self.design.top]
+        *instances, cell_name = name.split("/")
+        for instance in instances:
+            cell = module.cells.get(instance)
+            if cell is None or cell["type"] not in self.design.modules:
+                return False
+            module = self.design.modules[cell["type"]]
+        return cell_name in module.cells
+
+
+def compare_definitions(source, defined, walker, traced):
+    """Failures of one defined chain against the netlist's chain: (elements, leaving, inversion) or an error."""
+    label = f"chain {defined.index} ({source})"
+    if defined.scan_in != f"scan_in[{defined.index}]" or defined.scan_out != f"scan_out[{defined.index}]":
+        return [f"{label}: runs from {defined.scan_in} to {defined.scan_out}"]
+    missing = [element["name"] for element in defined.elements if not walker.exists(element["name"])]
+    if missing:
+        others = f", nor are {len(missing) - 1} other listed cells" if len(missing) > 1 else ""
+        return [f"{label}: {missing[0]} is not in the netlist{others}"]
+    if isinstance(traced, str):
+        return [f"{label}: the netlist's chain cannot be traced: {traced}"]
+    elements, leaving, inversion = traced
+    failures = []
+    if leaving != defined.index:
+        failures.append(f"{label}: the netlist's chain leaves on scan_out[{leaving}]")
+    flops = sum(1 for element in elements if element["kind"] == "flop")
+    if defined.length != flops:
+        failures.append(f"{label}: length {defined.length} in the definitions, {flops} in the netlist")
+    for position, (ours, theirs) in enumerate(zip(defined.elements, elements), 1):
+        differing = [key for key in ours if ours[key] != theirs[key]]
+        if differing:
+            failures.append(f"{label}: element {position} is {ours['kind']} {ours['name']} in the definitions, "
+                            f"{theirs['kind']} {theirs['name']} in the netlist "
+                            f"({', '.join(differing)} {'differs' if len(differing) == 1 else 'differ'})")
+            break
+    else:
+        if len(defined.elements) != len(elements):
+            failures.append(f"{label}: {len(defined.elements)} elements in the definitions, {len(elements)} in the netlist")
+    if defined.output_inverted is not None and defined.output_inverted != inversion:
+        failures.append(f"{label}: scan_out inversion {defined.output_inverted} in the definitions, {inversion} in the netlist")
+    return failures
+
+
+def break_definitions(chain_file, def_file, build):
+    """Copies of the definitions with two flops swapped in one chain and one flop left out of another."""
+    chain_lines = pathlib.Path(chain_file).read_text().splitlines()
+    def_lines = pathlib.Path(def_file).read_text().splitlines()
+    flop_lines = {}
+    for number, line in enumerate(chain_lines):
+        fields = line.split()
+        if fields[:1] == ["chain"] and len(fields) == 2:
+            chain = int(fields[1])
+            flop_lines[chain] = []
+        elif fields[:1] == ["flop"]:
+            flop_lines[chain].append(number)
+    swapped_chain = len(flop_lines) // 3
+    dropped_chain = 2 * len(flop_lines) // 3
+    middle = len(flop_lines[swapped_chain]) // 2
+    swapped = flop_lines[swapped_chain][middle:middle + 2]
+    dropped = flop_lines[dropped_chain][len(flop_lines[dropped_chain]) // 2]
+    first, second = (chain_lines[number].split()[5] for number in swapped)
+    left_out = chain_lines[dropped].split()[5]
+    print(f"broken definitions: {first} and {second} swapped in chain {swapped_chain}, "
+          f"{left_out} left out of chain {dropped_chain}")
+
+    # Chain file: the two names exchanged, and the flops after the left-out one renumbered and inverted
+    for number, name in zip(swapped, (second, first)):
+        fields = chain_lines[number].split()
+        chain_lines[number] = " ".join(fields[:5] + [name])
+    number = dropped + 1
+    while chain_lines[number] != "end":
+        fields = chain_lines[number].split()
+        if fields[0] == "flop":
+            fields[1] = str(int(fields[1]) - 1)
+        fields[3] = str(1 - int(fields[3]))
+        chain_lines[number] = " ".join(fields)
+        number += 1
+    header = max(number for number in range(dropped) if chain_lines[number] == f"chain {dropped_chain}")
+    for number in range(header, dropped):
+        fields = chain_lines[number].split()
+        if fields[0] == "length":
+            chain_lines[number] = f"length {int(fields[1]) - 1}"
+        elif fields[0] == "output_inverted":
+            chain_lines[number] = f"output_inverted {1 - int(fields[1])}"
+    del chain_lines[dropped]
+
+    # DEF: the same two components exchanged and the same one removed
+    def_index = {line.split()[0].replace("\\", ""): number for number, line in enumerate(def_lines)
+                 if line.split()[:1] and "(" in line}
+    one, other = def_index[first], def_index[second]
+    def_lines[one], def_lines[other] = def_lines[other], def_lines[one]
+    del def_lines[def_index[left_out]]
+
+    copies = []
+    for path, lines in ((chain_file, chain_lines), (def_file, def_lines)):
+        copy = build / f"broken_{pathlib.Path(path).name}"
+        copy.write_text("\n".join(lines) + "\n")
+        copies.append(copy)
+    return copies
+
+
+def write_bench(path, top, ports, clock, cycles, period, held):
     chains = ports["scan_in"][1]
     declarations = []
     connections = []
@@ -81,7 +393,7 @@ def write_bench(path, top, ports, clock, cycles):
         else:
             declarations.append(f"  reg {vector}{name};")
             if name != clock and name != "scan_in":
-                value = 1 if name in ("scan_en", "test_mode") or name.endswith("rst_n") else 0
+                value = held.get(name, 1 if name.endswith("rst_n") else 0)
                 drives.append(f"    {name} = {width}'d{value};")
         connections.append(f"    .{name}({name})")
     path.write_text(f"""// Scan shift bench of {top}, written by tests/gate/scan_shift.py
@@ -101,7 +413,7 @@ module scan_tb;
 
   initial begin
     {clock} = 1'b0;
-    forever #{PERIOD_NS // 2} {clock} = ~{clock};
+    forever #{period // 2} {clock} = ~{clock};
   end
 
   // Each bit is driven after a falling edge and scan_out is read just before the next rising edge
@@ -113,7 +425,7 @@ module scan_tb;
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       #1 scan_in = vectors[cycle];
       #3 $fdisplay(samples, "%b", scan_out);
-      #{PERIOD_NS - 4};
+      #{period - 4};
     end
     $fclose(samples);
     $finish;
@@ -178,6 +490,10 @@ def main():
     parser.add_argument("--pattern-bits", type=int, default=256)
     parser.add_argument("--break", dest="broken", choices=("cut", "remove"),
                         help="run a copy of the netlist with one chain cut at a flop, or with that flop removed")
+    parser.add_argument("--chain-file", type=pathlib.Path, help="scan chain definitions to check, with --scan-def")
+    parser.add_argument("--scan-def", type=pathlib.Path, help="DEF SCANCHAINS section of the same definitions")
+    parser.add_argument("--break-definitions", action="store_true",
+                        help="check copies of the definitions with two flops swapped and one left out")
     args = parser.parse_args()
 
     started = time.time()
@@ -191,6 +507,11 @@ def main():
     for path in netlists:
         if not path.is_file():
             return verdict(f"netlist {path} does not exist", False)
+    if (args.chain_file is None) != (args.scan_def is None) or (args.break_definitions and args.chain_file is None):
+        return verdict("the definitions need both --chain-file and --scan-def", False)
+    for path in (args.chain_file, args.scan_def):
+        if path is not None and not path.is_file():
+            return verdict(f"definitions {path} do not exist", False)
 
     try:
         design = netlist.read_design(build, netlists, args.top)
@@ -203,14 +524,45 @@ def main():
             design = netlist.read_design(build, netlists, args.top)
             chains = design.chains()
         models = cells.cell_models(ROOT / "build/sims/cells", build, netlists)
+        protocol = {"clock": args.clock, "period": PERIOD_NS, "test_mode": 1, "scan_en": 1}
+        defined = {}
+        if args.chain_file:
+            chain_file, scan_def = args.chain_file, args.scan_def
+            if args.break_definitions:
+                chain_file, scan_def = break_definitions(chain_file, scan_def, build)
+            protocol, defined["chain file"] = read_chain_file(chain_file)
+            defined["DEF"] = read_def_chains(scan_def, args.top)
+            if protocol["design"] != args.top:
+                return verdict(f"the definitions are for {protocol['design']}, not {args.top}", False)
     except (netlist.ChainError, cells.CellError) as error:
         return verdict(str(error), False)
 
     ports = design.ports()
-    for name in (args.clock, "scan_in", "scan_out", "scan_en", "test_mode"):
+    for name in (protocol["clock"], "scan_in", "scan_out", "scan_en", "test_mode"):
         if name not in ports:
             return verdict(f"{args.top} has no port {name}", False)
     count = ports["scan_in"][1]
+
+    # Definitions against the netlist, element by element
+    failures = []
+    if defined:
+        walker = ChainWalker(design, protocol["clock"])
+        traced = []
+        for index in range(count):
+            try:
+                traced.append(walker.chain(index))
+            except netlist.ChainError as error:
+                traced.append(str(error))
+        for source, listed in defined.items():
+            if len(listed) != count:
+                failures.append(f"the {source} defines {len(listed)} chains, {args.top} has {count}")
+            for chain in listed[:count]:
+                failures += compare_definitions(source, chain, walker, traced[chain.index])
+        print(f"definitions: {len(defined['chain file'])} chains in {chain_file.name} and {scan_def.name}, "
+              f"{len(failures)} differences from the netlist")
+        for failure in failures:
+            print(f"  {failure}")
+
     lengths = [len(chain.flops) for chain in chains if chain.error is None]
     longest = max(lengths) if lengths else design.scan_flop_count() // count
     cycles = longest + args.pattern_bits + 64
@@ -219,7 +571,8 @@ def main():
         "".join("".join(str(inputs[chain][cycle]) for chain in reversed(range(count))) + "\n"
                 for cycle in range(cycles)))
     bench = build / "scan_tb.sv"
-    write_bench(bench, args.top, ports, args.clock, cycles)
+    held = {"test_mode": protocol["test_mode"], "scan_en": protocol["scan_en"]}
+    write_bench(bench, args.top, ports, protocol["clock"], cycles, protocol["period"], held)
     sources = [bench, *netlists, *models, ROOT / "sim/fakeram_256x64.v"]
     try:
         rows = simulate(build, args.simulator, sources, cycles)
@@ -227,8 +580,9 @@ def main():
         return verdict(str(error), False)
 
     # Per-chain comparison
-    failures = []
-    print(f"{'chain':>5}  {'flops':>5}  {'latches':>7}  {'buffers':>7}  {'inversions':>10}  {'shifted':>11}  result")
+    print(f"{'chain':>5}  {'flops':>5}  {'latches':>7}  {'buffers':>7}  {'inversions':>10}  {'defined':>11}  "
+          f"{'shifted':>11}  result")
+    listed = {chain.index: chain for chain in defined.get("chain file", [])}
     for chain in chains:
         outputs = [row[count - 1 - chain.index] for row in rows]
         found = measure(inputs[chain.index], outputs, args.pattern_bits, args.simulator == "icarus")
@@ -246,9 +600,15 @@ def main():
                 failures.append(f"chain {chain.index}: shifted {length} cycles with inversion {inversion}, {result}")
             else:
                 result = "pattern out exactly"
+        definition = listed.get(chain.index)
+        if found is not None and definition is not None and found != (definition.length, definition.output_inverted):
+            result = "pattern out, not after the defined length and inversion"
+            failures.append(f"chain {chain.index}: shifted {found[0]} cycles with inversion {found[1]}, the definitions "
+                            f"give length {definition.length} and inversion {definition.output_inverted}")
         shifted = f"{found[0]} inv {found[1]}" if found else "-"
+        expected = f"{definition.length} inv {definition.output_inverted}" if definition else "-"
         print(f"{chain.index:5}  {len(chain.flops):5}  {len(chain.latches):7}  {chain.buffers:7}  "
-              f"{chain.inversions:10}  {shifted:>11}  {result}")
+              f"{chain.inversions:10}  {expected:>11}  {shifted:>11}  {result}")
         if chain.error is not None and found is None:
             print(f"       {structure}")
 
@@ -263,7 +623,8 @@ def main():
         print(f"chain lengths: {min(lengths)} to {max(lengths)} flops, {spread:.2f}% apart")
     if failures:
         return verdict(f"{len(failures)} failures, first: {failures[0]}", False)
-    return verdict(f"{count} chains of {min(lengths)} to {max(lengths)} flops shift the pattern exactly "
+    matching = ", as the definitions give them" if defined else ""
+    return verdict(f"{count} chains of {min(lengths)} to {max(lengths)} flops shift the pattern exactly{matching} "
                    f"({args.top}, {seconds:.0f} s)", True)
 
 
