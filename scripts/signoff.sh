@@ -26,6 +26,7 @@ step engine-flow make --no-print-directory engine-final
 step engine-views make --no-print-directory engine-abstract ENGINE_ABSTRACT_SOURCE=6_final
 step engine-chains make --no-print-directory top-engine-chains ENGINE_ABSTRACT_SOURCE=6_final
 step top-flow make --no-print-directory top-place-repair top-cts top-global-route top-route top-final
+step top-segments-break make --no-print-directory top-segments-break
 
 # Sign-off reads the bump points from the committed copy, which must be the grid step's
 top_results=$(make --no-print-directory -s print-top-results)
@@ -35,10 +36,17 @@ step top-bumps-current cmp flow/ofec_decoder/bumps.toml "$top_results/bumps.toml
 step signoff-engine signoff run signoff/ofec_engine.toml -j "$jobs" --out build/signoff/ofec_engine
 step signoff-top signoff run signoff/ofec_decoder.toml -j "$jobs" --out build/signoff/ofec_decoder
 
-# The engine's post-route ECO and its sign-off
+# The post-route ECO of each level and its sign-off
 step engine-eco make --no-print-directory engine-eco
 step signoff-engine-eco signoff run signoff/ofec_engine.toml -D results=build/flow-engine/results/asap7/ofec_engine/eco \
     -j "$jobs" --out build/signoff/ofec_engine_eco
+step top-eco make --no-print-directory top-eco
+step signoff-top-eco signoff run signoff/ofec_decoder.toml -D results=build/flow-top/results/asap7/ofec_decoder/eco \
+    -j "$jobs" --out build/signoff/ofec_decoder_eco
+
+# Hand-off views
+step views make --no-print-directory views
+step views-break make --no-print-directory views-break
 
 # The project's own checks, each with its negative test
 step engine-targets make --no-print-directory engine-targets
@@ -51,8 +59,11 @@ step flat-timing make --no-print-directory flat-timing
 step flat-timing-break make --no-print-directory flat-timing-break
 top_odb=$top_results/6_final.odb
 engine_odb=$(make --no-print-directory -s print-engine-release)/6_final.odb
+step scan-definitions make --no-print-directory scan-definitions
 step sims make --no-print-directory -C tests/gate all scan-top power-logic ENGINE_STAGE=6_final ENGINE_ODB="$engine_odb" TOP_ODB="$top_odb"
 step sims-breaks make --no-print-directory -C tests/gate breaks ENGINE_STAGE=6_final ENGINE_ODB="$engine_odb"
+step scan-definitions-break make --no-print-directory scan-definitions-break
+step bist-handoff make --no-print-directory bist-handoff
 
 echo "signoff-steps: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,14 +3,16 @@ include = ["signoff/ofec_decoder.limits.toml", "flow/ofec_decoder/bumps.toml"]
 design = "design.json"
 
 # The engine's and the top's builds; CI points them at its own with -D engine_build=... -D top_build=...
+# The top's post-route ECO is judged with -D results=build/flow-top/results/asap7/ofec_decoder/eco.
 [vars]
 engine_build = "build/flow-engine"
 top_build = "build/flow-top"
+results = "build/flow-top/results/asap7/ofec_decoder/base"
 
 [files]
-synth = "build/flow-top/results/asap7/ofec_decoder/base/1_2_yosys.v"
-odb = "build/flow-top/results/asap7/ofec_decoder/base/6_final.odb"
-gds = "build/flow-top/results/asap7/ofec_decoder/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

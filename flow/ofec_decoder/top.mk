@@ -58,6 +58,23 @@ top-segments-break:
 	fi
 	echo "the segment check stops on an engine off the strap phases, as it must"
 
+# Post-route ECO in a flow variant of its own, then fill, reports and GDS. Sign-off judges it with
+# -D top_build and the variant's results until it replaces the release.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/eco
+TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+.PHONY: top-eco
+top-eco:
+	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ofec_decoder/eco.tcl flow/ofec_decoder/pre_global_route.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_base.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ofec_decoder/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    $(TOP_ECO_MARGINS)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds ENGINE_GDS=$(wildcard $(ENGINE_RELEASE)/6_final.gds)
+
 # Engine scan segments, traced from the engine database that the views come from
 ENGINE_SCAN_ODB ?= $(ENGINE_ABSTRACT_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb
 .PHONY: top-engine-chains

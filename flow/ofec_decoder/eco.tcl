@@ -1,0 +1,131 @@
+# Post-route ECO of the top: slew, setup and hold repair on extracted parasitics, then routing again
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_base.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(OFEC_ROOT)/constraints/ofec_decoder.sdc
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_base.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+puts "ECO start"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Cells and nets before the edits
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    dict set net_pins [$net getName] [lsort $pins]
+}
+
+# Repairs
+# The flow's own repair met its margins at global route, and the last picoseconds come from the
+# routed wires: slew first, then setup, then hold. A 15 ps hold margin added 221 buffers to
+# route-t5 in a trial, where sign-off's only hold miss was 0.8 ps.
+remove_fillers
+if {[info exists ::env(FASTROUTE_TCL)]} {
+    source $::env(FASTROUTE_TCL)
+}
+source $::env(OFEC_FLOW)/ofec_decoder/pre_global_route.tcl
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Wires of every net whose pins changed, moved or changed master
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+        if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[$inst getMaster] getName]
+            || [dict get $locations $inst_name] ne [$inst getLocation]} {
+            set moved 1
+        }
+    }
+    if {$moved || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
+        lappend touched $net
+    }
+}
+set added 0
+set resized 0
+set moved_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+        incr moved_cells
+    }
+}
+puts "ECO edits: $added cells added, $resized resized, $moved_cells moved, [llength $touched] nets changed"
+
+# Detailed routing of the changed nets alone, among the kept wires of route-t5, had not finished a
+# tenth of its first pass after 20 minutes on 3 threads, where a full pass takes 31 minutes on 8.
+# Every signal wire is therefore routed again from the new global route, as in the engine's ECO.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# Routing
+global_route -end_incremental
+set route_args {}
+foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+    REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} { lappend route_args $flag $::env($variable) }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_args
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    error "ECO routing left $violations violations"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+puts "ECO end"
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_route_eco.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_route_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
