@@ -29,7 +29,7 @@ engine-final: engine-cts
 
 # The flow's own tree step ends with 4_1_cts. The finish step writes 4_cts, which the stock flow
 # would otherwise copy from 4_1_cts.
-ENGINE_CTS_SCRIPTS = $(addprefix flow/ofec_engine/,cts_finish.tcl clock_balance.tcl clock_tree.tcl)
+ENGINE_CTS_SCRIPTS = $(addprefix flow/ofec_engine/,cts_finish.tcl clock_balance.tcl clock_tree.tcl scan_order.tcl)
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/4_1_cts.odb $(ENGINE_CTS_SCRIPTS)
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/cts_finish.tcl RUN_LOG_NAME_STEM=4_2_cts_finish
 

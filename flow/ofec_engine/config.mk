@@ -61,6 +61,11 @@ export LAYER_PARASITICS_FILE = $(OFEC_FLOW)/ofec_engine/parasitics.tcl
 # repaired 10 ps past zero, since hold inside the engine reads 4 to 6 ps worse in flat timing of
 # the top than in the engine alone.
 export PRE_CTS_TCL = $(OFEC_FLOW)/ofec_engine/pre_cts.tcl
+
+# Scan chains are walked again within clock leaves after the tree, a change of leaf counted as a
+# detour of this many um. On e11's tree, 3 um halved the shift hops' hold shortfall (42.4 to 20.6 ns
+# summed over the SI pins) for 16% more chain length; 8 um took 65% for 32%.
+export SCAN_LEAF_PENALTY = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 

@@ -360,6 +360,9 @@ detailed_placement
 estimate_parasitics -placement
 puts "Clock edits: $repeaters repeaters, $split split leaves, $compare_index compare registers, $port_delays port registers delayed, [llength $moved_drivers] drivers moved"
 
+# Scan chains within clock leaves
+source $::env(OFEC_FLOW)/ofec_engine/scan_order.tcl
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(OFEC_ROOT)/constraints/ofec_engine.sdc
