@@ -47,6 +47,61 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 }
 source $::env(OFEC_FLOW)/ofec_decoder/pre_global_route.tcl
 global_route -start_incremental
+
+# Clock leaves
+# Sign-off allows 60 ps at the registers' clock pins at TT, and route-t5 had 27 strip pins over it
+# while this session, at SS, read one leaf over 70 ps. A leaf whose registers see over
+# ECO_CLOCK_SLEW at SS, rise or fall, gets the next larger buffer, or, at the largest, a second
+# buffer beside it that takes the farther half of its sinks.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slow_leaves [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {$slew eq "INF" || $fall eq "INF"} continue
+    set slew [expr {max($slew, $fall)}]
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+    set net [$iterm getNet]
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { dict set slow_leaves [[$driver getInst] getName] $slew }
+    }
+}
+set clock_split 0
+dict for {name slew} $slow_leaves {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set size [lsearch -exact $clock_sizes $master]
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+        replace_cell $name [lindex $clock_sizes [expr {$size + 1}]]
+        puts [format "ECO: clock leaf %s %s to %s, %.1f ps at its registers" $name $master [lindex $clock_sizes [expr {$size + 1}]] $slew]
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"] {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] load_x load_y
+        lappend loads [list $pin [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+    }
+    set half [lrange [lsort -integer -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    if {[llength $half] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $half {
+        incr sum_x [lindex $load 2]
+        incr sum_y [lindex $load 3]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set half [lmap load $half { lindex $load 0 }]
+    insert_buffer -buffer_cell [lindex $clock_sizes end] -load_pins $half \
+        -location [list [expr {double($sum_x) / [llength $half] / $dbu}] [expr {double($sum_y) / [llength $half] / $dbu}]] \
+        -buffer_name clock_eco_$clock_split -net_name clock_eco_net_$clock_split
+    [[sta::sta_to_db_pin [lindex $half 0]] getNet] setSigType CLOCK
+    puts [format "ECO: clock leaf %s split, %d of its sinks on clock_eco_%d, %.1f ps at its registers" $name [llength $half] $clock_split $slew]
+    incr clock_split
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations

@@ -61,7 +61,7 @@ top-segments-break:
 # Post-route ECO in a flow variant of its own, then fill, reports and GDS. Sign-off judges it with
 # -D top_build and the variant's results until it replaces the release.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/eco
-TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW=45
 .PHONY: top-eco
 top-eco:
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
