@@ -10,7 +10,8 @@ synthesis-test-patterns.rst (``syn-e16``, ``syn-e8``), placement.rst
 (``route-t1``, ``flat-t1``, ``flat-t2``), engine-eco.rst (``eco-e9``),
 top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 (``e10``), top-t4.rst (``route-t4``, ``flat-t4``), engine-e11.rst (``e11``), top-t5.rst
-(``route-t5``, ``flat-t5``) and mutants.rst.
+(``route-t5``, ``flat-t5``), engine-e12.rst (``e12``), top-t6.rst
+(``route-t6``, ``flat-t6``), top-inserted.rst and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
 
@@ -50,7 +51,21 @@ e11       ofec_engine   GDS           -33.9   -80.1   +0.9 (FF)      0          
 route-t5  ofec_decoder  global route  +5.91   0       +10.0          0          n/a      1,526 hold buffers, e11 views   (f)
 route-t5  ofec_decoder  GDS           -2.6    -2.6    -0.8 (scan)    0          0        13.70% hold buffers             (f)
 flat-t5   both          GDS           -91.0   -818.3  -71.8 (SS)     n/a        n/a      skew 415.1 ps SS, 288.4 FF      (f)
+e12       ofec_engine   global route  +2.78   0       -23.2          0          n/a      971 hold buffers at GRT         (g)
+e12       ofec_engine   GDS           met     0       -41.0 (FF)     0          0        49.0%, 7.89% hold buffers       (g)
+route-t6  ofec_decoder  global route  +13.6   0       +9.9           0          n/a      51 hold buffers, e11 views      (h)
+route-t6  ofec_decoder  GDS           -5.3    -5.3    -0.7 (FF)      0          0        10.30% hold buffers             (h)
+flat-t6   both          GDS           -28.8   -344.6  -4.7 (FF)      n/a        n/a      skew 417.7 ps SS, 288.9 FF      (h)
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
+
+(h) ``route-t6`` and ``flat-t6`` were built and read with the flow of
+commit ``bfb0bb9`` on ``e11``, whose views that commit's abstract step wrote
+again; the top's ECO stage was not run on them.
+
+(g) ``e12`` was routed with the engine flow of commit ``9c496c6`` from
+``e11``'s synthesis and floorplan, which that flow makes alike, and read
+with the sign-off configuration of ``bfb0bb9``. The scan order of
+``900754a`` came after it.
 
 (f) ``e11``, ``route-t5`` and ``flat-t5`` were built and read with the
 flow of the commit that records them, from an empty build folder.
