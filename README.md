@@ -12,83 +12,109 @@ memory BIST for the 72 banks.
 
 <img src="runs/ofec_decoder_routed.png" width="240" alt="routed top level: six engines stacked in a column under a 50 um bump array">
 
-The picture is the routed top (run `route-t5`): six engines stacked from the
+The picture is the routed top (run `route-t6`): six engines stacked from the
 bottom, the top's logic in the bottom strip, the left margin and the top
 strip, the core clock trunk (orange) and the bump array with VDD (red) and VSS (blue)
 alternating.
 
 ## Status
 
-This is the first full pass, and every check has run on the layouts of
-both levels. Both levels are routed to GDS by make from committed files;
-nothing is signed off. A clean build of this commit makes the engine of run
-`e11` (`runs/engine-e11.rst`) and the top of run `route-t5` on that
-engine's views (`runs/top-t5.rst`), both built from an empty build folder;
-the figures below come from those runs unless the table names another.
+Both levels are routed to GDS by make from committed files, and every check
+has run on their layouts; nothing is signed off. The figures below come from
+three runs. The top of run `route-t6` (`runs/top-t6.rst`) was laid out with
+the flow of commit `bfb0bb9` on the engine of run `e11` (`runs/engine-e11.rst`),
+whose views that commit wrote again. The engine of run `e12`
+(`runs/engine-e12.rst`) was routed with the engine flow of `9c496c6`; it is the
+engine that the next top is built on. Commit `900754a` later added the scan
+order within clock leaves to the engine's tree step, which no routed run has
+used yet. The figures of each run name it, and `runs/runs.rst` lists them with
+their commits.
 
-The engine's full sign-off run (`e11`) passes hold at every corner, the
-static IR drop (0.519% / 0.589% against 0.6%), drc, lvs, gatesim, equiv,
-rtl, crossings, power and the rest, and misses setup by 33.9 ps at SS on
-one clock-gate enable, port skew (11 port registers up to 70 ps from the
-mean against 50), clock slew (27 pins, worst 277 ps at one BIST compare
-register whose split buffer lies 61 um away) and 20 slew pins.
-The top's full sign-off run (`route-t5`) passes hold on the ring inputs
-that `route-t4` missed, removal, gatesim from every start, mutants,
-coverage, drc, lvs, the grid, power, parasitics, macros, crossings,
-routing and the rest, and misses setup by 2.6 ps at SS on one BIST start output into
-engine 4, hold by 0.8 ps at FF on one scan input, clock slew on 27 pins
-(worst 86.6 ps against 60), 3 slew pins (360 ps against 320), the static
-IR drop (2.95% on VDD and 2.23% on VSS at the engines' supply pins against
-1.8%), and the RTL and equivalence comparisons on engine 0's 16 `scan_in`
-pins, which the sign-off command cannot list as inserted (a `tool:` row).
-Its drc ran on 437 of the die's 2,184 windows.
-Every miss stands in `signoff/pending`. Flat timing, the scan shift of both
-netlists, the BIST hand-off and the own checks ran on the routed databases.
+The closure work goes by class. Its first class, the core clock across the
+hierarchy, took the top's strips from 240 ps after the engines' registers to
+among them: the top now balances its registers to the engines' register mean,
+written beside the views, and the views are taken at the input slew that the
+top may bring and bound it. In the flat run the paths that failed between the
+top and the engines now meet (`flat-t6`, against -91 ps of setup and -72 ps
+of hold in `flat-t5`). One engine-to-top path misses setup by 19.0 ps there
+(the one that the top's sign-off reads at -5.3 ps), two ring inputs miss hold
+by 4.7 ps at FF against a reference that counts the engines' ring registers,
+and the rest lies inside the engine. The top's
+static IR drop met its share once the engines' supply pins were stated as
+segments under the top's straps (0.55% / 0.42% against 2.95% / 2.23%). The
+top's rtl and equiv checks pass with engine 0's scan inputs held at 0 under
+`[[inserted]]`.
+
+The top's sign-off run (`route-t6`) passes hold on every internal path, the
+drop, lvs, rtl, equiv, gatesim, mutants, coverage, crossings, the grid, power,
+routing and the rest, and misses setup by 5.3 ps at SS on one path from
+engine 5's BIST failure output into the BIST controller, output hold by 0.7 ps
+at FF on `ring_out_valid`, clock slew on 25 strip pins (75.1 ps against 60)
+and slew on one pin (351 ps against 320). Its drc passes on 437 of the die's
+2,184 windows, and its levels check stays open while the engine's own run is
+not PASS.
+The engine's sign-off run (`e12`) meets setup in every mode (e11 missed by
+33.9 ps), and misses hold by 41.0 ps at FF on the port register
+`in_data[39]`, whose clock arrives 124 ps after the register mean with 241 ps
+of slew, and by 6.9 ps at SS on 28 read-data registers of bank 0; 14 pins
+slew up to 628 ps; the static drop is 0.667% / 0.706% against the engine's
+0.6%. Its drc passes on 67 of the die's 333 windows.
+Every miss stands in `signoff/pending`, the project's own under keys without
+a colon. The post-route ECO of the top (`make top-eco`) is written and its
+repairs were tried on `route-t5`, but it has not been run to a routed result.
 
 The RTL is frozen at commit `76b76af`: commits `9dd34b5` and `5fa25da`
-changed it since, each with its reason from the top's gate-level runs. The
-runs are recorded in `runs/runs.rst` with their commits.
+changed it since, each with its reason from the top's gate-level runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput of the sustained workload | 16,000 Mb/s | 16,000 Mb/s | bench `test=workload` |
 | testbench, 12 runs against the model | all pass | 12 of 12 pass, both levels | `make bench`, `make bench-engine` |
-| mutants caught, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | `make mutants` |
+| mutants caught, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 with the BIST fault bench (17 of 20 without) | `make mutants` |
 | mutants caught, engine (all / control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make mutants` |
 | line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% / 99.3%, 99.6% | `signoff --only coverage` |
-| engine cells | about 24,000 (estimate) | 32,459 with 8 test patterns | `syn-e8` |
-| top's own cells | about 2,500 (estimate) | 2,375 | `syn-t1` |
-| engine setup slack, SS with OCV | 0 | -33.9 ps on one clock-gate enable (sign-off) | `e11` |
-| engine hold slack, every corner | 0 | +11.8 ps at SS, +11.9 ps at TT, +0.9 ps at FF (sign-off) | `e11` |
-| top setup / hold slack, own paths | 0 | setup -2.6 ps at SS (1 endpoint), hold -0.8 ps at FF in the scan modes (1 endpoint), removal met (sign-off) | `route-t5` |
-| every mode at SS and FF, flat timing | 0 | setup -91.0 ps (func, SS, BIST start into engine 4's step register), hold -71.8 ps (func, SS) and -58.3 ps (func, FF), both at the demapper inputs; -99.3 ps (scan, SS) at the first flop after `scan_in[8]` | `flat-t5` |
-| skew over the core domain, flat | 100 ps | 415.1 ps at SS, 288.4 ps at FF | `flat-t5` |
-| engine clock arrivals, SS (registers) | 50 ps spread (plan) | 335 to 440 ps | `cts-t2` |
-| engine utilization (cells, taps, banks) | 48% | 48.7% routed | `e11` |
-| channels between engines | at most 10 um | 9.72 um | `route-t5` |
-| SLVT share, engine / top | at most 28% | 11.6% / 4.3% | `e11`, `route-t5` |
-| hold-buffer area, engine / top | under 8% | 9.17% / 13.70% | `e11`, `route-t5` |
-| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t5` |
-| scan wiring, engine / block | under 5% | 4.90% / 5.64% of routed length | `e11`, `route-t5` |
-| scan shift through every chain | exact | engine and top netlists: 16 chains exact | `e11`, `route-t5` |
+| pipeline cells, estimate about 157,000 | (plan) | synthesis: 6 x 32,327 engine cells and 2,391 of the top's own, 196,353; after layout: 6 x 39,734 and 5,897, 244,301 | `e11`, `route-t6` |
+| engine outline | at most 29,750 um2 | 361.8 x 81.0 um, 29,306 um2 | `e12` |
+| block outline | at most 217,000 um2 | 384.048 x 557.28 um, 214,022 um2 | `route-t6` |
+| engine setup slack, SS with OCV | 0 | met (sign-off) | `e12` |
+| engine hold slack, every corner | 0 | -6.9 ps at SS, -1.0 ps at TT, -41.0 ps at FF (sign-off) | `e12` |
+| engine port registers from the mean | 50 ps | 1 of 196 over, 123.6 ps (`in_data[39]`) | `e12` |
+| top setup / hold slack, own paths | 0 | setup -5.3 ps at SS (1 endpoint), output hold -0.7 ps at FF (`ring_out_valid`), internal hold met (sign-off) | `route-t6` |
+| every mode at SS and FF, flat timing | 0 | setup -28.8 ps (func and bist, SS, `e11`'s clock-gate enable inside the engines, which `e12` meets alone) and -19.0 ps on engine 5's BIST failure bank into the BIST controller; hold +13.9 ps at SS and -4.7 ps at FF at two ring inputs, in every mode | `flat-t6` |
+| skew over the core domain, flat | 100 ps | 417.7 ps at SS, 288.9 ps at FF (the engine's banks early, its compare registers late) | `flat-t6` |
+| engine register arrivals, SS | 50 ps spread (plan) | 358 to 558 ps | `e12` |
+| clock pins over 60 ps at TT, engine / top | none | 5 (241 ps) / 25 (75.1 ps) | `e12`, `route-t6` |
+| slew over 320 ps at SS, engine / top | none | 14 pins (628 ps) / 1 pin (351 ps) | `e12`, `route-t6` |
+| engine utilization (cells, taps, banks) | 48% | 49.0% routed | `e12` |
+| channels between engines | at most 10 um | 9.72 um | `route-t6` |
+| SLVT share, engine / top | at most 28% | 11.9% / 4.7% | `e12`, `route-t6` |
+| hold-buffer area, engine / top | under 8% | 7.89% / 10.30% | `e12`, `route-t6` |
+| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t6` |
+| scan wiring, engine / block | under 5% | 5.10% / 5.69% of routed length | `e12`, `route-t6` |
+| scan shift through every chain, checked against the chain definitions | exact | engine and top netlists: 16 chains exact, definitions equal to the netlist | `e11`, `route-t5` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cell | top and engine final netlists: pass, 4 of 4 stuck cells reported at engine, bank and row | `route-t5` |
+| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `route-t5` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e11` |
-| engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.519% / 0.589% (sign-off) | `e11` |
-| top static IR drop, VDD / VSS | 1.8% | 2.95% / 2.23% (sign-off) | `route-t5` |
+| engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.667% / 0.706% (sign-off; `e11` 0.519% / 0.589%) | `e12` |
+| top static IR drop, VDD / VSS | 1.8% | 0.55% / 0.42% (sign-off) | `route-t6` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 
 The bench, mutant and coverage figures of the top come from the RTL and
-testbench of commit `9dd34b5`, the engine's from `76b76af`; the others name
-their run, whose commit is in `runs/runs.rst`. The BER figures come from the
-model of `a289128`.
+testbench of commit `9dd34b5`, the engine's from `76b76af`, and the top's
+control draw with the BIST fault bench from commit `34e6121`; the BER figures
+come from the model of `a289128`. The cell counts are those of the engine
+that `route-t6` places (`e11`) and of `route-t6`'s own synthesis and layout.
 
 Closed: specification, interface and review documents; bit-exact model with
 memory-map enumeration; full RTL of both levels; testbench with mutants and
-coverage in CI; both levels routed to GDS from one clean build with a full
-sign-off run, the top on the views of the engine that this commit builds; the project's own
-checks, each seen to fail on a broken input; the scan paths' exceptions
-with their proof (`scripts/scan_select.tcl`).
+coverage in CI; both levels routed to GDS from committed files with a full
+sign-off run each; the top balanced to the engines' register mean, with every
+top-to-engine path met in the flat run; the top's static IR drop; the top's
+rtl and equiv checks; the hand-off views (`make views`), the scan chain
+definitions checked against the netlist, the BIST hand-off with stuck cells
+at four places and the integration notes; the project's own checks, each
+seen to fail on a broken input; the scan paths' exceptions with their proof
+(`scripts/scan_select.tcl`).
 
 Open:
 - The decoder does not reach the 2.0e-2 threshold: the rate after six engines
@@ -96,41 +122,25 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- The engine (`e11`) misses setup by 33.9 ps at SS on one clock-gate
-  enable, whose AO21x1 driver slews 310 ps over a 16 um wire. Its far
-  register rule put one split buffer at the centroid of two far sinks on
-  either side of a leaf, 61 um from collar 8's BIST compare register, which
-  then slews 277 ps at TT, arrives latest in the whole core domain and took
-  12 hold buffers on its shift hop. 11 port registers lie up to 70 ps from
-  the mean (limit 50), 20 pins break the slew limit, and hold buffers are
-  9.17% of its cell area against 8%. `e10` met the hold-buffer share and
-  had setup -7.2 ps, but missed hold by 28.9 ps and the drop by 0.021%.
-- The top (`route-t5`) misses setup by 2.6 ps on one BIST start output
-  into engine 4 and hold by 0.8 ps on one scan input at FF; 27 clock pins
-  of the strips slew up to 86.6 ps against 60, and 3 pins up to 360 ps
-  against 320.
-- The top's static IR drop is 2.95% on VDD at engine 3's supply pins and
-  2.23% on VSS at engine 2's, against 1.8%. Sign-off draws each engine's
-  current at the middle of each of its M6 supply pins; the drop is worst
-  there.
-- The RTL and equivalence comparisons report engine 0's 16 `scan_in` pins,
-  which synthesis ties and the layout threads into the chains from the
-  bottom strip. The sign-off configuration can list only ports as
-  inserted (a trial with the instance pins was refused: they match no
-  port), so this stays pending as a limit of the command; the engine's own
-  rtl and equiv checks (which hold its `scan_en` at 0 and list its scan
-  ports as inserted) and the top's scan shift run stand in. Every other
-  register and output of the top is proved equal to the RTL.
-- Flat timing (`flat-t5`) misses setup by 91.0 ps at SS from the top's BIST
-  start register, clocked 240 ps after engine 4's step register, into that
-  register; hold by 71.8 ps at SS and 58.3 ps at FF at the demapper inputs;
-  and the core-domain skew is 415 ps at SS against 100, the latest sink
-  being engine 4's collar 8 compare register. In the scan modes hold misses
-  by 99.3 ps at SS at the first flop after `scan_in[8]`.
-- The block's scan wiring is 5.64% against 5%, and the top's hold buffers
-  are 13.7% of its own cell area against 8%, most of them in the bottom
-  strip on scan hops and ahead of the demapper input registers.
-- Six mutants survive, three a level (`runs/mutants.rst`).
+- The engine's register arrivals spread 200 ps at SS against the plan's 50 ps,
+  and with the banks clocked 60 ps early by design, the flat core-domain skew
+  is 418 ps against 100. Collar 8's compare register ends the range. The
+  collars drift 80 to 125 um from their banks at placement; placing them
+  beside their banks, and the scan order within clock leaves (committed,
+  not yet routed), are the next engine changes.
+- `e12` misses hold at FF by 41 ps at `in_data[39]` (a late leaf at the end of
+  a long wire), hold at SS by 6.9 ps at bank 0's read data, 14 slew pins up
+  to 628 ps on one net, and the drop (0.667% / 0.706% against 0.6%). It meets
+  setup, which `e11` missed.
+- `route-t6` misses setup by 5.3 ps on one engine-to-top path, output hold by
+  0.7 ps on `ring_out_valid`, and 25 clock pins of the strips slew up to
+  75.1 ps against 60. These are what the top's ECO stage is for; it has not
+  yet been run to a routed result.
+- Hold buffers are 10.30% of the top's own cell area (637 behind the block's
+  input ports, 538 on scan inputs), and the scan wiring is 5.69% of the block
+  and 5.10% of the engine against 5%.
+- Five mutants survive, three in the engine and two in the top, none of which
+  can change a port (`runs/mutants.rst`).
 
 ## Layout of the repository
 
@@ -169,6 +179,10 @@ numpy if they are missing and fails if any other tool is absent.
 | `make engine-targets top-targets`, `make layout-targets-break` | utilization, SLVT, hold buffers, chains, scan wiring, channels, and the negative tests |
 | `make flat-timing`, `make flat-timing-break` | flat timing of the top with six engines, every mode at SS and FF |
 | `make scan-select`, `make scan-select-break` | the proof behind the scan exceptions on both levels' layouts, and its negative test |
+| `make top-eco`, `make top-segments-break` | the top's post-route ECO in the flow variant `eco` (judged with `-D results=`), and the negative test of the grid step's supply segment check |
+| `make views`, `make views-break` | the hand-off views of both levels from the routed databases, and the negative tests of their check |
+| `make scan-definitions`, `make scan-definitions-check`, `make scan-definitions-break` | the block's scan chain definitions (chain file and DEF SCANCHAINS), their check by the scan shift of the final netlists, and its negative tests |
+| `make bist-handoff` | memory BIST on the final netlists: clean banks and stuck cells at four places, and the negative tests |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each and every own check |
 
 `build/` is where every result goes; make it a link to a folder outside the
