@@ -159,11 +159,20 @@ and 103); scan wiring 5.69% of the block (fail, 5.64% in ``route-t5``);
 chains 2,118 to 2,119 cells; channels 9.72 um; SLVT 4.7%; utilization
 83.4% with 5,897 standard cells of 860 um2.
 
+Hand-off runs on the final netlists of ``route-t6`` and ``e11``: ``make
+scan-definitions-check`` wrote the block's chain definitions and shifted
+every chain against them (``SCAN-SHIFT PASS: 16 chains of 2118 to 2119
+flops shift the pattern exactly, as the definitions give them``, 0
+differences between the definitions and the netlist), and ``make
+scan-definitions-break`` failed as it must; ``make bist-handoff`` passed
+clean banks and reported 8 of 8 stuck cells at exactly their engine, bank
+and row, and both of its negative tests failed as they must.
+
 Not run
 =======
 
 The post-route ECO (``make top-eco``) was not run on ``route-t6``: its
 full routing pass takes as long as the top's detailed route, which left no
-time for a sign-off run of its result in this pass. The gate-level scan,
-BIST and power runs of ``tests/gate`` were not run again on ``route-t6``;
-sign-off's gatesim ran on it.
+time for a sign-off run of its result in this pass. The four-state and BIST
+power runs of ``tests/gate`` were not run again on ``route-t6``; sign-off's
+gatesim ran on it.

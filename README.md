@@ -91,9 +91,9 @@ changed it since, each with its reason from the top's gate-level runs.
 | hold-buffer area, engine / top | under 8% | 7.89% / 10.30% | `e12`, `route-t6` |
 | scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t6` |
 | scan wiring, engine / block | under 5% | 5.10% / 5.69% of routed length | `e12`, `route-t6` |
-| scan shift through every chain, checked against the chain definitions | exact | engine and top netlists: 16 chains exact, definitions equal to the netlist | `e11`, `route-t5` |
+| scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `route-t6` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `route-t5` |
+| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `route-t6` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e11` |
 | engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.667% / 0.706% (sign-off; `e11` 0.519% / 0.589%) | `e12` |
 | top static IR drop, VDD / VSS | 1.8% | 0.55% / 0.42% (sign-off) | `route-t6` |
