@@ -76,6 +76,7 @@ sims-breaks:
 # Layout targets of each level, and their negative tests
 LAYOUT_STAGE ?= 6_final
 ENGINE_LAYOUT = $(if $(filter 6_final,$(LAYOUT_STAGE)),$(ENGINE_RELEASE),$(ENGINE_RESULTS))
+TOP_LAYOUT = $(if $(filter 6_final,$(LAYOUT_STAGE)),$(TOP_RELEASE),$(TOP_RESULTS))
 ENGINE_SCAN ?= $(ENGINE_WORK)/scan_figures.txt
 LAYOUT_TARGETS = openroad -no_init -no_splash -threads 1 -exit scripts/layout_targets.tcl
 
@@ -84,13 +85,13 @@ engine-targets:
 	LAYOUT_ODB=$(ENGINE_LAYOUT)/$(LAYOUT_STAGE).odb LAYOUT_SCAN_OUT=$(ENGINE_SCAN) $(LAYOUT_TARGETS)
 
 top-targets:
-	LAYOUT_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_ENGINE_SCAN=$(ENGINE_SCAN) $(LAYOUT_TARGETS)
+	LAYOUT_ODB=$(TOP_LAYOUT)/$(LAYOUT_STAGE).odb LAYOUT_ENGINE_SCAN=$(ENGINE_SCAN) $(LAYOUT_TARGETS)
 
 layout-targets-break:
 	mkdir -p $(BUILD)/layout-targets-break
 	for test in engine:chain:scan_chains engine:slvt:slvt_share top:channel:channels top:missing:input; do \
 	    IFS=: read level broken check <<<"$$test"; \
-	    odb=$$([ $$level = engine ] && echo $(ENGINE_LAYOUT) || echo $(TOP_RESULTS))/$(LAYOUT_STAGE).odb; \
+	    odb=$$([ $$level = engine ] && echo $(ENGINE_LAYOUT) || echo $(TOP_LAYOUT))/$(LAYOUT_STAGE).odb; \
 	    [ $$broken = missing ] && odb=$(BUILD)/layout-targets-break/missing.odb; \
 	    log=$(BUILD)/layout-targets-break/$$broken.log; \
 	    status=0; LAYOUT_BREAK=$$([ $$broken = missing ] || echo $$broken) LAYOUT_ODB=$$odb \
@@ -107,7 +108,7 @@ SCAN_SELECT_ENGINE ?= $(ENGINE_LAYOUT)/$(LAYOUT_STAGE).odb
 .PHONY: scan-select scan-select-break
 scan-select:
 	SCAN_SELECT_ODB=$(SCAN_SELECT_ENGINE) $(SCAN_SELECT)
-	SCAN_SELECT_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb $(SCAN_SELECT)
+	SCAN_SELECT_ODB=$(TOP_LAYOUT)/$(LAYOUT_STAGE).odb $(SCAN_SELECT)
 scan-select-break:
 	mkdir -p $(BUILD)
 	status=0; SCAN_SELECT_BREAK=1 SCAN_SELECT_ODB=$(SCAN_SELECT_ENGINE) $(SCAN_SELECT) >$(BUILD)/scan-select-break.log 2>&1 || status=$$?; \
@@ -118,7 +119,8 @@ scan-select-break:
 
 # Flat timing of the top with six engines, and its negative test
 FLAT_STAGE ?= 6_final
-FLAT_TIMING = scripts/flat_timing.sh --top-netlist $(TOP_RESULTS)/$(FLAT_STAGE).v --top-spef $(TOP_RESULTS)/$(FLAT_STAGE).spef \
+FLAT_TOP = $(if $(filter 6_final,$(FLAT_STAGE)),$(TOP_RELEASE),$(TOP_RESULTS))
+FLAT_TIMING = scripts/flat_timing.sh --top-netlist $(FLAT_TOP)/$(FLAT_STAGE).v --top-spef $(FLAT_TOP)/$(FLAT_STAGE).spef \
     --engine-netlist $(ENGINE_RELEASE)/$(FLAT_STAGE).v --engine-spef $(ENGINE_RELEASE)/$(FLAT_STAGE).spef
 
 .PHONY: flat-timing flat-timing-break
@@ -134,9 +136,11 @@ flat-timing-break:
 	echo "flat timing fails on a cut engine SPEF, as it must"
 
 # Every level from a clean checkout, then the sign-off command and the project's own checks
-.PHONY: print-top-results print-engine-release
+.PHONY: print-top-results print-top-release print-engine-release
 print-top-results:
 	@echo $(TOP_RESULTS)
+print-top-release:
+	@echo $(TOP_RELEASE)
 print-engine-release:
 	@echo $(ENGINE_RELEASE)
 

@@ -33,14 +33,18 @@ ENGINE_CTS_SCRIPTS = $(addprefix flow/ofec_engine/,cts_finish.tcl clock_balance.
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/4_1_cts.odb $(ENGINE_CTS_SCRIPTS)
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/cts_finish.tcl RUN_LOG_NAME_STEM=4_2_cts_finish
 
-# The routed engine that the top, its views and the own checks use
-ENGINE_RELEASE = $(ENGINE_RESULTS)
-
-# Post-route ECO in a flow variant of its own, then fill, reports and GDS. Sign-off judges it
-# with -D results=$(ENGINE_ECO_RESULTS) until it replaces the release.
+# Post-route ECO in a flow variant of its own, then fill, reports and GDS. Its result is the
+# release: the routed engine that sign-off, the top, the views and the own checks use.
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/eco
-ECO_HOLD_MARGIN ?= 15
-ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_global_route.tcl)
+ENGINE_RELEASE = $(ENGINE_ECO_RESULTS)
+# Margins (ps) and rules of the ECO, read by flow/ofec_engine/eco.tcl: port registers further
+# than ECO_PORT_BAND from their mean move to a port register's net within ECO_PORT_REACH um;
+# leaves over ECO_CLOCK_SLEW at SS are sized or split; clock drivers closer than ECO_CLOCK_CLUSTER
+# um move beside a strap. The hold margin leaves room for the 4 to 6 ps by which flat timing
+# reads an engine's hold worse than its own sign-off.
+ENGINE_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12 ECO_CLOCK_SLEW=45 \
+    ECO_PORT_BAND=35 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=2.0
+ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_global_route.tcl) flow/common/clock_clone.tcl
 .PHONY: engine-eco
 engine-eco: engine-route
 	$(MAKE) --no-print-directory $(ENGINE_ECO_RESULTS)/6_final.gds
@@ -50,7 +54,7 @@ $(ENGINE_ECO_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_SC
 	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO_RESULTS)/5_route.sdc
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/1_2_yosys.v
 	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	    $(ENGINE_ECO_MARGINS)
 $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) FLOW_VARIANT=eco do-finish do-gds
 

@@ -25,7 +25,7 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 $(addprefix $(VIEWS_DIR)/ofec_engine.,gds v def): $(VIEWS_DIR)/ofec_engine.%: $(ENGINE_RELEASE)/6_final.%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
-$(addprefix $(VIEWS_DIR)/ofec_decoder.,gds v def): $(VIEWS_DIR)/ofec_decoder.%: $(TOP_RESULTS)/6_final.%
+$(addprefix $(VIEWS_DIR)/ofec_decoder.,gds v def): $(VIEWS_DIR)/ofec_decoder.%: $(TOP_RELEASE)/6_final.%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -33,7 +33,7 @@ $(addprefix $(VIEWS_DIR)/ofec_decoder.,gds v def): $(VIEWS_DIR)/ofec_decoder.%: 
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ofec_engine_$(corner).spef): $(ENGINE_RELEASE)/6_final.spef
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
-$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ofec_decoder_$(corner).spef): $(TOP_RESULTS)/6_final.spef
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ofec_decoder_$(corner).spef): $(TOP_RELEASE)/6_final.spef
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -41,7 +41,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ofec_decoder_$(corner).spef): $(T
 $(VIEWS_DIR)/ofec_engine.lef: $(ENGINE_RELEASE)/6_final.odb flow/views/lef.tcl
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_ODB=$< VIEWS_OUT=$@ $(VIEWS_LEF)
-$(VIEWS_DIR)/ofec_decoder.lef: $(TOP_RESULTS)/6_final.odb flow/views/lef.tcl
+$(VIEWS_DIR)/ofec_decoder.lef: $(TOP_RELEASE)/6_final.odb flow/views/lef.tcl
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_ODB=$< VIEWS_OUT=$@ $(VIEWS_LEF)
 
@@ -61,11 +61,11 @@ $(VIEWS_DIR)/ofec_engine_%.lib: $(VIEWS_ENGINE_ABSTRACT)/ofec_engine_%.lib
 .PRECIOUS: $(VIEWS_ENGINE_ABSTRACT)/ofec_engine_%.lib
 
 # Top Liberty on the engine views that the top was built with, one session a corner
-$(VIEWS_DIR)/ofec_decoder_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(ENGINE_VIEWS)/ofec_engine_%.lib \
+$(VIEWS_DIR)/ofec_decoder_%.lib: $(TOP_RELEASE)/6_final.odb $(TOP_RELEASE)/6_final.spef $(ENGINE_VIEWS)/ofec_engine_%.lib \
     flow/views/liberty.tcl constraints/ofec_decoder.sdc
 	mkdir -p $(VIEWS_DIR)
 	$(VIEWS_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/liberty.tcl RUN_LOG_NAME_STEM=liberty_$* VIEWS_CORNER=$* \
-	    VIEWS_ODB=$(TOP_RESULTS)/6_final.odb VIEWS_SPEF=$(TOP_RESULTS)/6_final.spef VIEWS_ENGINE_LIBERTY=$(ENGINE_VIEWS) \
+	    VIEWS_ODB=$(TOP_RELEASE)/6_final.odb VIEWS_SPEF=$(TOP_RELEASE)/6_final.spef VIEWS_ENGINE_LIBERTY=$(ENGINE_VIEWS) \
 	    VIEWS_SDC=$(CURDIR)/constraints/ofec_decoder.sdc VIEWS_OUT=$@
 
 # SDC of each mode with the helper's values written out, one session a mode
@@ -75,11 +75,11 @@ $(VIEWS_DIR)/ofec_engine_%.sdc: $(ENGINE_RELEASE)/6_final.odb $(ENGINE_RELEASE)/
 	$(VIEWS_ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl RUN_LOG_NAME_STEM=sdc_$* VIEWS_MODE=$* \
 	    VIEWS_ODB=$(ENGINE_RELEASE)/6_final.odb VIEWS_SPEF=$(ENGINE_RELEASE)/6_final.spef \
 	    VIEWS_SDC=$(CURDIR)/constraints/ofec_engine.sdc VIEWS_OUT=$@
-$(VIEWS_DIR)/ofec_decoder_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+$(VIEWS_DIR)/ofec_decoder_%.sdc: $(TOP_RELEASE)/6_final.odb $(TOP_RELEASE)/6_final.spef \
     $(foreach corner,$(VIEWS_CORNERS),$(ENGINE_VIEWS)/ofec_engine_$(corner).lib) flow/views/sdc.tcl constraints/ofec_decoder.sdc
 	mkdir -p $(VIEWS_DIR)
 	$(VIEWS_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl RUN_LOG_NAME_STEM=sdc_$* VIEWS_MODE=$* \
-	    VIEWS_ODB=$(TOP_RESULTS)/6_final.odb VIEWS_SPEF=$(TOP_RESULTS)/6_final.spef VIEWS_ENGINE_LIBERTY=$(ENGINE_VIEWS) \
+	    VIEWS_ODB=$(TOP_RELEASE)/6_final.odb VIEWS_SPEF=$(TOP_RELEASE)/6_final.spef VIEWS_ENGINE_LIBERTY=$(ENGINE_VIEWS) \
 	    VIEWS_SDC=$(CURDIR)/constraints/ofec_decoder.sdc VIEWS_OUT=$@
 
 # Negative tests of the checks above, each on one broken input in a folder of links to the views

@@ -21,28 +21,23 @@ step() {
     fi
 }
 
-# Layout of the engine, its views and its chains, then the top on those views
+# Layout of the engine with its post-route ECO, the release's views and chains, then the top on
+# those views with its own ECO
 step engine-flow make --no-print-directory engine-final
+step engine-eco make --no-print-directory engine-eco
 step engine-views make --no-print-directory engine-abstract ENGINE_ABSTRACT_SOURCE=6_final
 step engine-chains make --no-print-directory top-engine-chains ENGINE_ABSTRACT_SOURCE=6_final
 step top-flow make --no-print-directory top-place-repair top-cts top-global-route top-route top-final
+step top-eco make --no-print-directory top-eco
 step top-segments-break make --no-print-directory top-segments-break
 
 # Sign-off reads the bump points from the committed copy, which must be the grid step's
 top_results=$(make --no-print-directory -s print-top-results)
 step top-bumps-current cmp flow/ofec_decoder/bumps.toml "$top_results/bumps.toml"
 
-# The sign-off command on each level
+# The sign-off command on each level's release (the ECO stage's result)
 step signoff-engine signoff run signoff/ofec_engine.toml -j "$jobs" --out build/signoff/ofec_engine
 step signoff-top signoff run signoff/ofec_decoder.toml -j "$jobs" --out build/signoff/ofec_decoder
-
-# The post-route ECO of each level and its sign-off
-step engine-eco make --no-print-directory engine-eco
-step signoff-engine-eco signoff run signoff/ofec_engine.toml -D results=build/flow-engine/results/asap7/ofec_engine/eco \
-    -j "$jobs" --out build/signoff/ofec_engine_eco
-step top-eco make --no-print-directory top-eco
-step signoff-top-eco signoff run signoff/ofec_decoder.toml -D results=build/flow-top/results/asap7/ofec_decoder/eco \
-    -j "$jobs" --out build/signoff/ofec_decoder_eco
 
 # Hand-off views
 step views make --no-print-directory views
@@ -57,7 +52,7 @@ step scan-select make --no-print-directory scan-select
 step scan-select-break make --no-print-directory scan-select-break
 step flat-timing make --no-print-directory flat-timing
 step flat-timing-break make --no-print-directory flat-timing-break
-top_odb=$top_results/6_final.odb
+top_odb=$(make --no-print-directory -s print-top-release)/6_final.odb
 engine_odb=$(make --no-print-directory -s print-engine-release)/6_final.odb
 step scan-definitions make --no-print-directory scan-definitions
 step sims make --no-print-directory -C tests/gate all scan-top power-logic ENGINE_STAGE=6_final ENGINE_ODB="$engine_odb" TOP_ODB="$top_odb"

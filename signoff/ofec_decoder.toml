@@ -3,11 +3,13 @@ include = ["signoff/ofec_decoder.limits.toml", "flow/ofec_decoder/bumps.toml"]
 design = "design.json"
 
 # The engine's and the top's builds; CI points them at its own with -D engine_build=... -D top_build=...
-# The top's post-route ECO is judged with -D results=build/flow-top/results/asap7/ofec_decoder/eco.
+# Each level's release is the result of its post-route ECO stage (flow variant eco); the engine's
+# views lie in $engine_build/abstract and its layout in $engine_results.
 [vars]
 engine_build = "build/flow-engine"
+engine_results = "build/flow-engine/results/asap7/ofec_engine/eco"
 top_build = "build/flow-top"
-results = "build/flow-top/results/asap7/ofec_decoder/base"
+results = "build/flow-top/results/asap7/ofec_decoder/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -48,7 +50,7 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name = "ofec_engine"
 lef = "$top_build/engine/ofec_engine.lef"
-gds = "$engine_build/results/asap7/ofec_engine/base/6_final.gds"
+gds = "$engine_results/6_final.gds"
 lib = { slow = "$engine_build/abstract/ofec_engine_SS.lib", typical = "$engine_build/abstract/ofec_engine_TT.lib", fast = "$engine_build/abstract/ofec_engine_FF.lib" }
 
 # The BIST controller's failure record shows only with a failing bank. This bench's bank model

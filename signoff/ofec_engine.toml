@@ -2,9 +2,10 @@
 include = "signoff/ofec_engine.limits.toml"
 design = "designs/ofec_engine.json"
 
-# Another build of the engine is judged with -D results=FOLDER.
+# The release is the result of the post-route ECO stage (flow variant eco); another build of the
+# engine is judged with -D results=FOLDER.
 [vars]
-results = "build/flow-engine/results/asap7/ofec_engine/base"
+results = "build/flow-engine/results/asap7/ofec_engine/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

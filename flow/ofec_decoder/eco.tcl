@@ -49,10 +49,11 @@ source $::env(OFEC_FLOW)/ofec_decoder/pre_global_route.tcl
 global_route -start_incremental
 
 # Clock leaves
+source $::env(OFEC_FLOW)/common/clock_clone.tcl
 # Sign-off allows 60 ps at the registers' clock pins at TT, and route-t5 had 27 strip pins over it
 # while this session, at SS, read one leaf over 70 ps. A leaf whose registers see over
-# ECO_CLOCK_SLEW at SS, rise or fall, gets the next larger buffer, or, at the largest, a second
-# buffer beside it that takes the farther half of its sinks.
+# ECO_CLOCK_SLEW at SS, rise or fall, gets the next larger buffer, or, at the largest, a clone
+# beside it on the same input net that takes the farther half of its sinks.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set slow_leaves [dict create]
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
@@ -86,27 +87,25 @@ dict for {name slew} $slow_leaves {
     }
     set half [lrange [lsort -integer -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
     if {[llength $half] == 0} continue
-    set sum_x 0
-    set sum_y 0
-    foreach load $half {
-        incr sum_x [lindex $load 2]
-        incr sum_y [lindex $load 3]
-    }
-    set dbu [$block getDbUnitsPerMicron]
     set half [lmap load $half { lindex $load 0 }]
-    insert_buffer -buffer_cell [lindex $clock_sizes end] -load_pins $half \
-        -location [list [expr {double($sum_x) / [llength $half] / $dbu}] [expr {double($sum_y) / [llength $half] / $dbu}]] \
-        -buffer_name clock_eco_$clock_split -net_name clock_eco_net_$clock_split
-    [[sta::sta_to_db_pin [lindex $half 0]] getNet] setSigType CLOCK
-    puts [format "ECO: clock leaf %s split, %d of its sinks on clock_eco_%d, %.1f ps at its registers" $name [llength $half] $clock_split $slew]
+    clone_clock_leaf $name $half clock_eco_$clock_split
+    puts [format "ECO: clock leaf %s split, %d of its sinks on its clone clock_eco_%d, %.1f ps at its registers" $name [llength $half] $clock_split $slew]
     incr clock_split
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+# Legalization moved some new cells up to 18 um where the rows were full (the engine's first ECO:
+# hold buffers at bank 0's read data then slewed over 400 ps once routed). Their nets are judged
+# again on placement estimates, and repaired before routing.
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
@@ -173,6 +172,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the closing extraction, which drops the router's patch wires
+# (the top's first ECO result lost its minimum-area patches so, and failed sign-off's routing rules).
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 puts "ECO end"
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_eco.spef
@@ -181,6 +185,3 @@ read_spef -corner fast $::env(RESULTS_DIR)/5_route_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -46,7 +46,6 @@ top-route:
 	$(TOP_ORFS) route
 top-final:
 	$(TOP_ORFS) finish ENGINE_GDS=$(wildcard $(ENGINE_RELEASE)/6_final.gds)
-	$(MAKE) top-scan-chains TOP_SCAN_STAGE=6_final
 
 # The grid step must stop when an engine's supply segments miss the M7 straps.
 .PHONY: top-segments-break
@@ -58,14 +57,17 @@ top-segments-break:
 	fi
 	echo "the segment check stops on an engine off the strap phases, as it must"
 
-# Post-route ECO in a flow variant of its own, then fill, reports and GDS. Sign-off judges it with
-# -D top_build and the variant's results until it replaces the release.
+# Post-route ECO in a flow variant of its own, then fill, reports and GDS. Its result is the
+# release, which sign-off, the views and the own checks use.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/eco
-TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW=45
+TOP_RELEASE = $(TOP_ECO_RESULTS)
+TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW=45
 .PHONY: top-eco
 top-eco:
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ofec_decoder/eco.tcl flow/ofec_decoder/pre_global_route.tcl
+	$(MAKE) --no-print-directory top-scan-chains TOP_SCAN_STAGE=6_final
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ofec_decoder/eco.tcl flow/ofec_decoder/pre_global_route.tcl \
+    flow/common/clock_clone.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_base.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
@@ -82,16 +84,17 @@ top-engine-chains:
 	SCAN_CHAINS_ODB=$(ENGINE_SCAN_ODB) SCAN_CHAINS_OUT=$(ENGINE_VIEWS)/ofec_engine_scan_chains.txt \
 	    openroad -no_init -exit flow/ofec_decoder/scan_chains.tcl
 
-# Scan chain definitions of the top, one line a chain
+# Scan chain definitions of the top, one line a chain, from the release at 6_final
 TOP_SCAN_STAGE ?= 6_final
+TOP_SCAN_RESULTS = $(if $(filter 6_final,$(TOP_SCAN_STAGE)),$(TOP_RELEASE),$(TOP_RESULTS))
 .PHONY: top-scan-chains top-scan-chains-break
 top-scan-chains:
-	SCAN_CHAINS_ODB=$(TOP_RESULTS)/$(TOP_SCAN_STAGE).odb SCAN_CHAINS_ENGINE=$(ENGINE_VIEWS)/ofec_engine_scan_chains.txt \
-	SCAN_CHAINS_OUT=$(TOP_RESULTS)/scan_chains.txt openroad -no_init -exit flow/ofec_decoder/scan_chains.tcl
+	SCAN_CHAINS_ODB=$(TOP_SCAN_RESULTS)/$(TOP_SCAN_STAGE).odb SCAN_CHAINS_ENGINE=$(ENGINE_VIEWS)/ofec_engine_scan_chains.txt \
+	SCAN_CHAINS_OUT=$(TOP_SCAN_RESULTS)/scan_chains.txt openroad -no_init -exit flow/ofec_decoder/scan_chains.tcl
 
 # The tracer must stop on a chain with one scan input cut.
 top-scan-chains-break:
-	if SCAN_CHAINS_BREAK=1 SCAN_CHAINS_ODB=$(TOP_RESULTS)/$(TOP_SCAN_STAGE).odb \
+	if SCAN_CHAINS_BREAK=1 SCAN_CHAINS_ODB=$(TOP_SCAN_RESULTS)/$(TOP_SCAN_STAGE).odb \
 	    SCAN_CHAINS_ENGINE=$(ENGINE_VIEWS)/ofec_engine_scan_chains.txt SCAN_CHAINS_OUT=$(TOP_WORK)/scan_chains_broken.txt \
 	    openroad -no_init -exit flow/ofec_decoder/scan_chains.tcl; then \
 	    echo "the chain tracer passed a cut chain"; exit 1; \

@@ -1,4 +1,5 @@
-# Post-route ECO on the routed engine: clock tree edits, then slew, setup and hold repair
+# Post-route ECO of the engine: clock sinks, clock leaves and supply hot spots, then slew, setup
+# and hold repair on the routed parasitics, and routing again from the kept global route
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route.sdc
@@ -18,105 +19,229 @@ set spef $::env(RESULTS_DIR)/5_route_base.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+
+puts "ECO start"
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -violators
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -violators
 
-# Cells before the ECO, to find what it changes
+# Scan shift runs at 100 MHz and sign-off times it in modes of its own. The flow's SDC leaves
+# scan_en free, so that shift paths get hold repair, and times the scan inputs at the core clock;
+# here their setup gets the shift period, and their hold stays at the same edge.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs] > 0} {
+    set_multicycle_path -setup 10 -to $scan_inputs
+    set_multicycle_path -hold 9 -to $scan_inputs
+}
+
+# Cells and nets before the edits
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
 }
-set moved_cells {}
 
 remove_fillers
+if {[info exists ::env(FASTROUTE_TCL)]} {
+    source $::env(FASTROUTE_TCL)
+}
+source $::env(OFEC_FLOW)/ofec_engine/pre_global_route.tcl
+global_route -start_incremental
 
-# Leaf buffers
-# Leaves at the end of long tree wires see input slews up to 220 ps at SS and arrive up to 60 ps
-# after the others. A repeater halfway along the wire sharpens the edge and brings them in.
-set leaf_slew_limit 120.0
-set repeaters 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [clock_driver $net]
-    if {$driver eq ""} continue
+proc pin_location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc late_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# Port registers
+# Sign-off holds every register that a port reaches, or that reaches a port, within 50 ps of their
+# mean arrival. In e12 one of them (in_data[39]) hung on a leaf 60 um away with 245 ps of slew
+# and arrived 124 ps late, while its neighbours 9 um off arrived on time. A port register further
+# than ECO_PORT_BAND from the mean moves to the clock net of a port register within
+# ECO_PORT_REACH whose arrival lies nearest the mean.
+proc is_flop {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match *DFF* $master] || [string match SDF* $master]}]
+}
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![$master isSequential] && ![is_flop $inst]}]
+}
+# Registers that a data input reaches through logic, at their D pins
+set port_flops [dict create]
+set queue {}
+foreach port [get_ports [all_inputs -no_clocks]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net ne "NULL"} { lappend queue $net }
+}
+set seen [dict create]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set leaf [$iterm getInst]
-        if {![string match clkbuf_leaf_* [$leaf getName]]} continue
-        set pin [get_pins [$leaf getName]/A]
-        set slew [get_property $pin slew_max_rise]
-        if {$slew <= $leaf_slew_limit} continue
-        lassign [$driver getLocation] driver_x driver_y
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set location [list [expr {($driver_x + $leaf_x) / 2.0 / $dbu}] [expr {($driver_y + $leaf_y) / 2.0 / $dbu}]]
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin -location $location \
-            -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
-        set new_net [[$leaf findITerm A] getNet]
-        $new_net setSigType CLOCK
-        puts [format "ECO: repeater ahead of %s, %.0f ps input slew" [$leaf getName] $slew]
-        incr repeaters
-    }
-}
-
-# Clock slew
-# Leaves whose far registers slew over the limit get a buffer among those registers.
-set clock_slew_limit 55.0
-set clock_split_distance 10.0
-set far_sinks [dict create]
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-    set slew [get_property $pin slew_max_rise]
-    if {$slew eq "INF" || $slew <= $clock_slew_limit} continue
-    dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set split 0
-dict for {name sinks} $far_sinks {
-    set net [$block findNet $name]
-    lassign [[clock_driver $net] getLocation] driver_x driver_y
-    set loads {}
-    set sum_x 0
-    set sum_y 0
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
-        set box [[sta::sta_to_db_pin $pin] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu < $clock_split_distance} continue
-        lappend loads $pin
-        incr sum_x $x
-        incr sum_y $y
-    }
-    if {[llength $loads] == 0} continue
-    set count [llength $loads]
-    set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location $location \
-        -buffer_name clock_eco_$split -net_name clock_eco_net_$split
-    set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-    $new_net setSigType CLOCK
-        puts [format "ECO: %s split, %d far sinks on clock_eco_%d at (%.1f, %.1f)" $name $count $split {*}$location]
-    incr split
-}
-
-# Supply drop at row ends
-# Where a row stops at a bank's halo, its rails are fed from one side only, up to 5 um from the
-# last M2 to M5 via, and the clock buffers standing there dropped 5.5 mV against 4.2. Clock
-# drivers whose rail resistance, counted as a length of rail, exceeds that of a cell midway
-# between two straps move next to the nearest strap in their row. Trunk buffers stay, since
-# their nets' non-default rules did not fit the global router again.
-set straps {}
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getDY] < [$box getDX]} continue
-            if {[[$box getTechLayer] getName] eq "M5"} {
-                lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            if {[[$iterm getMTerm] getName] eq "D"} { dict set port_flops [$inst getName] $inst }
+        } elseif {[is_logic $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
             }
         }
     }
 }
+# Registers that reach a data output through logic
+set queue {}
+foreach port [get_ports [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net ne "NULL"} { lappend queue $net }
+}
+set seen [dict create]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    if {[is_flop $driver]} {
+        dict set port_flops [$driver getName] $driver
+    } elseif {[is_logic $driver]} {
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+        }
+    }
+}
+set core_flops [dict create]
+foreach inst [all_registers -clock core_clk -edge_triggered] {
+    dict set core_flops [get_full_name $inst] 1
+}
+set port_pins [dict create]
+dict for {name inst} $port_flops {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq "" || ![dict exists $core_flops [get_full_name [get_cells $name]]]} continue
+    if {$clock_pin eq ""} continue
+    dict set port_pins [get_full_name $clock_pin] $clock_pin
+}
+set port_arrivals [dict create]
+dict for {name pin} $port_pins {
+    dict set port_arrivals $name [late_arrival $pin]
+}
+set count [dict size $port_arrivals]
+if {$count == 0} {
+    error "no port registers found"
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / $count}]
+puts [format "ECO: %d port registers, mean clock arrival %.1f ps at SS" $count $mean]
+set port_moves 0
+dict for {name arrival} $port_arrivals {
+    if {abs($arrival - $mean) <= $::env(ECO_PORT_BAND)} continue
+    set pin [dict get $port_pins $name]
+    lassign [pin_location $pin] x y
+    set own_net [[sta::sta_to_db_pin $pin] getNet]
+    set best ""
+    set best_error [expr {abs($arrival - $mean)}]
+    dict for {other other_arrival} $port_arrivals {
+        if {$other eq $name} continue
+        set other_pin [dict get $port_pins $other]
+        set other_net [[sta::sta_to_db_pin $other_pin] getNet]
+        if {$other_net eq $own_net} continue
+        lassign [pin_location $other_pin] other_x other_y
+        if {double(abs($other_x - $x) + abs($other_y - $y)) / $dbu > $::env(ECO_PORT_REACH)} continue
+        set error [expr {abs($other_arrival - $mean)}]
+        if {$error < $best_error - 10.0} {
+            set best $other_net
+            set best_error $error
+            set best_arrival $other_arrival
+        }
+    }
+    if {$best eq ""} {
+        puts [format "ECO: port register %s at %.1f ps has no better net within %s um" $name $arrival $::env(ECO_PORT_REACH)]
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "ECO: port register %s from %s (%.1f ps) to %s (about %.1f ps)" $name [$own_net getName] $arrival \
+        [$best getName] $best_arrival]
+    incr port_moves
+}
+
+# Clock leaves
+# Sign-off allows 60 ps at the registers' clock pins at TT. A leaf whose registers see over
+# ECO_CLOCK_SLEW at SS, rise or fall, gets the next larger buffer, or, at the largest, a clone
+# beside it on the same input net that takes the farther half of its sinks (as in the top's ECO).
+source $::env(OFEC_FLOW)/common/clock_clone.tcl
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slow_leaves [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {$slew eq "INF" || $fall eq "INF"} continue
+    set slew [expr {max($slew, $fall)}]
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+    set driver [clock_driver [$iterm getNet]]
+    if {$driver ne ""} { dict set slow_leaves [$driver getName] $slew }
+}
+set clock_split 0
+dict for {name slew} $slow_leaves {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set size [lsearch -exact $clock_sizes $master]
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+        replace_cell $name [lindex $clock_sizes [expr {$size + 1}]]
+        puts [format "ECO: clock leaf %s %s to %s, %.1f ps at its registers" $name $master [lindex $clock_sizes [expr {$size + 1}]] $slew]
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [pin_location $pin] load_x load_y
+        lappend loads [list $pin [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+    }
+    set half [lrange [lsort -integer -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    if {[llength $half] == 0} continue
+    set half [lmap load $half { lindex $load 0 }]
+    clone_clock_leaf $name $half clock_eco_$clock_split
+    puts [format "ECO: clock leaf %s split, %d of its sinks on its clone clock_eco_%d, %.1f ps at its registers" $name [llength $half] $clock_split $slew]
+    incr clock_split
+}
+
+# Supply hot spots
+# In e12 the static drop peaked at 0.667% (VDD) and 0.706% (VSS) against 0.6% where two or three
+# clock drivers stood side by side in the rows over a bank's corner, with long-wire repeaters
+# around them. A clock driver whose centre lies within ECO_CLOCK_CLUSTER of another's moves to the
+# nearest free spot beside a VDD strap of its row or of the rows within two above or below it, at
+# least ECO_CLOCK_CLUSTER from every other clock driver and within 8 um (two rows up or down keep
+# the cell's orientation). Trunk buffers (nets with non-default rules) stay where they are.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getDY] < [$box getDX]} continue
+        if {[[$box getTechLayer] getName] eq "M5"} {
+            lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
 set straps [lsort -integer -unique $straps]
-set feed_limit [expr {1.4 * $dbu}]
+set drivers {}
 foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
     set clock_driver 0
     set trunk 0
     foreach iterm [$inst getITerms] {
@@ -125,64 +250,90 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
         if {[$net getNonDefaultRule] ne "NULL"} { set trunk 1 }
     }
-    if {!$clock_driver || $trunk} continue
+    if {$clock_driver} { lappend drivers [list $inst $trunk] }
+}
+proc centre {inst} {
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set row ""
-    foreach candidate [$block getRows] {
-        set row_box [$candidate getBBox]
-        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= $x && $x <= [$row_box xMax]} {
-            set row $candidate
-            break
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set cluster_distance [expr {$::env(ECO_CLOCK_CLUSTER) * $dbu}]
+set centres [dict create]
+foreach entry $drivers {
+    dict set centres [[lindex $entry 0] getName] [centre [lindex $entry 0]]
+}
+set moved_cells {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach entry $drivers {
+    lassign $entry inst trunk
+    if {$trunk} continue
+    set name [$inst getName]
+    lassign [dict get $centres $name] x y
+    set crowded 0
+    dict for {other centre} $centres {
+        if {$other eq $name} continue
+        lassign $centre other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) < $cluster_distance} { set crowded 1; break }
+    }
+    if {!$crowded} continue
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set best ""
+    set best_cost Inf
+    foreach strap $straps {
+        if {abs($strap - $x) > 8 * $dbu} continue
+        foreach side {-1 1} {
+            set new_x [expr {$strap + $side * ($width / 2 + $dbu / 10)}]
+            foreach step {-2 0 2} {
+                set new_y [expr {$y + $step * $row_height}]
+                set free 1
+                dict for {other centre} $centres {
+                    if {$other eq $name} continue
+                    lassign $centre other_x other_y
+                    if {abs($other_x - $new_x) + abs($other_y - $new_y) < $cluster_distance} { set free 0; break }
+                }
+                if {!$free} continue
+                set cost [expr {abs($new_x - $x) + abs($new_y - $y)}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $new_x $new_y]
+                }
+            }
         }
     }
-    if {$row eq ""} continue
-    set left ""
-    set right ""
-    foreach strap $straps {
-        if {$strap < [$row_box xMin] || $strap > [$row_box xMax]} continue
-        if {$strap <= $x} { set left $strap }
-        if {$strap > $x && $right eq ""} { set right $strap }
+    if {$best eq ""} {
+        puts "ECO: clock driver $name is crowded and found no free strap spot"
+        continue
     }
-    if {$left ne "" && $right ne ""} {
-        set feed [expr {double($x - $left) * ($right - $x) / ($right - $left)}]
-    } elseif {$left ne "" || $right ne ""} {
-        set feed [expr {abs($x - ($left ne "" ? $left : $right))}]
-    } else {
-        set feed Inf
-    }
-    if {$feed <= $feed_limit} continue
-    set target [expr {$left ne "" && ($right eq "" || $x - $left < $right - $x) ? $left : $right}]
-    if {$target eq ""} continue
-    set site [[$row getSite] getWidth]
-    set new_x [expr {(($target - [$box getDX] / 2 - [$row_box xMin]) / $site) * $site + [$row_box xMin]}]
-    set old_x [$box xMin]
-    $inst setLocation $new_x [$box yMin]
+    lassign $best new_x new_y
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set origin_x [expr {(($new_x - $width / 2) / $site) * $site}]
+    set origin_y [expr {[$box yMin] + ($new_y - $y)}]
+    $inst setLocation $origin_x $origin_y
+    dict set centres $name [centre $inst]
     lappend moved_cells $inst
-    puts [format "ECO: %s moved from x %.2f to %.2f, next to the strap at %.2f" [$inst getName] \
-        [expr {double($old_x) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($target) / $dbu}]]
+    puts [format "ECO: clock driver %s moved from (%.2f, %.2f) beside the strap at (%.2f, %.2f)" $name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
 }
 
-# New clock nets get placement estimates, and every other net keeps its extracted parasitics.
-# Without estimates the repeaters' nets count no wire, and hold repair then saw the leaves behind
-# them 40 ps early and added 1,400 needless hold buffers.
+# Slew, capacitance, setup and hold on the routed parasitics. New nets get placement estimates.
+# Setup repair removes no buffer: the incremental global router lost a net whose buffer an
+# earlier trial removed (GRT-0703).
 estimate_parasitics -placement
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
-# Slew, capacitance, setup and hold
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Only new and resized cells move in legalization.
-set changed {}
+# Only new, resized and moved cells move in legalization.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
         $inst in $moved_cells} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -190,28 +341,69 @@ foreach inst [$block getInsts] {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+# Legalization moved some new cells up to 18 um where the rows were full (the engine's first ECO:
+# hold buffers at bank 0's read data then slewed over 400 ps once routed). Their nets are judged
+# again on placement estimates, and repaired before routing.
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-puts "ECO: [llength $changed] cells added or resized"
+check_placement -verbose
+global_connect
 
-# Every net is routed again. Detailed routing of the changed nets alone stopped on the reloaded wires
-# (zero-length segments, then a crash in its connectivity check), and the incremental global router
-# lost track of nets whose buffers repair removed (GRT-0703).
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+        incr moved
+    }
 }
-source $::env(OFEC_FLOW)/ofec_engine/pre_global_route.tcl
-global_route -congestion_iterations 30 -verbose
+puts "ECO edits: $added cells added, $resized resized, $moved moved, $port_moves port registers on other nets"
+
+# Every signal wire is routed again from the kept global route, with the changed nets routed
+# anew. Detailed routing of the changed nets alone among reloaded wires stopped (zero-length
+# segments, then a crash in its connectivity check), and a new global route of every net (the ECO
+# of route-e9) laid wires that the repair had not judged.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {[repair_antennas]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    error "ECO routing left $violations violations"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the closing extraction, which drops the router's patch wires
+# (the top's first ECO result lost its minimum-area patches so, and failed sign-off's routing rules).
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+puts "ECO end"
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_route_eco.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_route_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators

@@ -1,0 +1,111 @@
+=====================================
+Post-route ECO of both levels, pass 1
+=====================================
+
+Runs ``eco-e12a`` (the engine's ECO on ``e12``) and ``eco-t6a`` (the top's
+ECO on ``route-t6``, timed on ``e12``'s views) are the first post-route ECO
+results of either level routed to the end. The engine ran on 8 threads and
+the top on 6, side by side, with the scripts of the commit that adds this
+record (``flow/ofec_engine/eco.tcl``, ``flow/ofec_decoder/eco.tcl``) as they
+stood before the changes listed at its end, and the margins
+``ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=5`` with a hold margin of 8 ps (engine)
+and 5 ps (top). Both were judged by ``signoff run`` with ``-D results`` on the
+variant's folder: the engine with ``--only parasitics,slack,clocks,electrical,ir,routing``,
+the top in full until its drc, which was stopped once routing had failed.
+
+What the engine's ECO does
+==========================
+
+Reading ``e12`` with sign-off's parasitics at SS showed four causes:
+
+- ``in_data[39]``'s register hung on leaf 37 at (157.4, 7.8) um, 60 um away,
+  behind an 81 ps wire with 245 ps of slew; its neighbours ``in_data[38]``
+  to ``[46]``, 9 um off, arrived 100 ps earlier on another leaf. The ECO
+  moves a port register that lies more than ``ECO_PORT_BAND`` (35 ps) from
+  the port registers' mean onto the clock net of a port register within
+  ``ECO_PORT_REACH`` (30 um) that lies nearest the mean. The port registers
+  are found by tracing logic from the data inputs to D pins and back from
+  the outputs (183 registers on the core clock, against sign-off's 196).
+- Two leaves (27 and 29) slewed 81 and 56 ps at their registers.
+- The drop peaked where two or three clock drivers stood side by side in the
+  rows over a bank's corner (VDD at ``clkbuf_leaf_5_core_clk``, 242.1 um;
+  VSS at ``clock_bank_26156``, 182.0 um). A clock driver within 2 um of
+  another moves beside a VDD strap, up to 8 um away; drivers on nets with a
+  non-default rule stay.
+- ``place4352``, a BUFx5 at x = 206 um, drove six loads at x = 89 to 161 um
+  (628 ps at ``_37693_/A``); repair_design on the extracted wires buffers it.
+
+The flow's SDC times the scan inputs at the core clock, where sign-off times
+shift at 100 MHz in modes of their own; the ECO gives the SI pins the shift
+period for setup and keeps hold at the same edge, or setup repair works on
+paths that sign-off does not have (-35.6 ps on ``fail_address[3]/SI``).
+Setup repair removes no buffer: in a first attempt it removed one, and the
+incremental global router then stopped on the lost net (GRT-0703).
+
+Results
+=======
+
+Engine, ``e12`` against ``eco-e12a`` (sign-off, the checks named above):
+
+============================  ==============================  ==============================
+check                         ``e12``                         ``eco-e12a``
+============================  ==============================  ==============================
+setup, SS                     met                             -6.2 ps, 1 endpoint (collar 2's
+                                                              compare register)
+hold, SS / TT / FF            -6.9 / -1.0 / -41.0 ps          -2.9 / -7.2 / -18.8 ps (39
+                                                              endpoints at FF, scan inputs)
+port registers over 50 ps     1 of 196, 123.6 ps              none
+clock pins over 60 ps, TT     5, worst 240.8 ps               2, worst 60.4 ps
+pins over 320 ps slew, SS     14, worst 0.628 ns              79, worst 0.719 ns
+static drop, VDD / VSS        0.667% / 0.706%                 met / 0.706%
+routing                       pass                            fail: minimum area on M2 to M6
+============================  ==============================  ==============================
+
+The ECO added 176 cells (128 hold buffers), resized 29 and moved 143 (about
+100 clock drivers); detailed routing of every signal net from the kept
+global route ended with no violation.
+
+Top, ``route-t6`` against ``eco-t6a`` (sign-off until drc):
+
+============================  ==============================  ==============================
+check                         ``route-t6``                    ``eco-t6a``
+============================  ==============================  ==============================
+setup, SS                     -5.3 ps, 1 endpoint             met
+hold                          -0.7 ps at FF, ``ring_out_valid``  func met; scan shift and
+                                                              capture -3.8 ps at TT and -9.5
+                                                              ps at FF, 5 scan inputs
+clock pins over 60 ps, TT     25, worst 75.1 ps               2, worst 61.3 ps
+port registers over 50 ps     none                            13 of 135, 60.5 ps
+pins over 320 ps slew         1, 0.351 ns (``wire3236/A``)    the same pin
+routing, lvs                  pass                            fail: minimum area, corner
+                                                              spacing; one M2 shape missing
+                                                              from the GDS
+ir, gatesim, equiv, rtl,      pass                            pass
+crossings, sdc, coverage
+============================  ==============================  ==============================
+
+Causes of what got worse
+========================
+
+- Both ECOs wrote their database after a closing extraction, which drops
+  the router's patch wires (sign-off's routing check says so in its note), so
+  both layouts lost their minimum-area patches. The database is now written
+  before that extraction.
+- The top split its slow leaves with a buffer below the leaf, which clocked
+  the farther half one stage later: 13 port registers of the strips then lay
+  up to 60.5 ps after the port mean. A slow leaf now gets a clone on its own
+  input net (``flow/common/clock_clone.tcl``), in both ECOs.
+- Legalization moved new cells up to 17.9 um where the rows were full, and
+  the engine's hold buffers ahead of bank 0's read data then slewed over
+  400 ps once routed. After legalization the new nets are judged again on
+  placement estimates and repaired before routing.
+- Hold was repaired on the old wires, and the new routes read 27 ps less
+  hold at FF on the engine's scan inputs and 15 ps less on the top's. The hold
+  margins are now 12 ps (engine) and 10 ps (top), and the slew margins 40%.
+- ``clock_bank_16155`` and ``clock_bank_26156``, the buffers of banks 1 and 11,
+  hang on the root net beside the root buffer at (182.0, 45.1) um and stay, as
+  drivers on nets with a non-default rule; the VSS drop there is unchanged.
+  The cause lies in the tree finish, which hung both banks on the root
+  (``runs/engine-clock-banks.rst``).
+
+These changes are in the second pass (``eco-e12b``, ``eco-t6b``).
