@@ -66,6 +66,16 @@ export PRE_CTS_TCL = $(OFEC_FLOW)/ofec_engine/pre_cts.tcl
 # detour of this many um. On e11's tree, 3 um halved the shift hops' hold shortfall (42.4 to 20.6 ns
 # summed over the SI pins) for 16% more chain length; 8 um took 65% for 32%.
 export SCAN_LEAF_PENALTY = 3
+
+# Banks on the register tree: a lead of 30 ps before the free flops' median (60 ps until e12),
+# a buffer over each bank's clock pin, the choice of net with 0.5 ps a micron of buffered wire,
+# and each bank's arrival measured once the other clock edits stand, with delay buffers for what
+# is left. At global route (trial e13g) the banks then led the flops' median by 22 to 96 ps
+# instead of 54 to 255, and hold repair met 485 endpoints with 820 buffers instead of 710 with 971.
+export OFEC_BANK_LEAD ?= 30
+export OFEC_BANK_REPEATER ?= 1
+export OFEC_BANK_WIRE_DELAY ?= 0.5
+export OFEC_BANK_MEASURED ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 

@@ -33,9 +33,13 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name==fakeram_256x64"]
 }
 # A buffer beside the chosen net's driver takes the wire to the bank, so the bank's pin and wire
 # never load the tree above the collars.
-set bank_lead 60.0
+set bank_lead [expr {[info exists ::env(OFEC_BANK_LEAD)] ? $::env(OFEC_BANK_LEAD) : 60.0}]
+set bank_repeater [expr {[info exists ::env(OFEC_BANK_REPEATER)] ? $::env(OFEC_BANK_REPEATER) : 0}]
 set bank_buffer BUFx12f_ASAP7_75t_L
-set bank_buffer_delay 20.0
+set bank_buffer_delay [expr {$bank_repeater ? 40.0 : 20.0}]
+# The bank's buffer drives the wire from the chosen net, so the choice counts a buffered wire's
+# delay, not the 2 ps a micron of a leaf's load
+set bank_wire_delay [expr {[info exists ::env(OFEC_BANK_WIRE_DELAY)] ? $::env(OFEC_BANK_WIRE_DELAY) : $::clock_wire_delay}]
 set bank_arrival [expr {[median $free_arrivals] - $bank_lead - $bank_buffer_delay}]
 set bank_drivers {}
 set bank_clock_pins {}
@@ -48,11 +52,14 @@ foreach pin $bank_clock_pins {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set wire_delay $::clock_wire_delay
+    set ::clock_wire_delay $bank_wire_delay
     lassign [nearest_arrival $x $y $bank_arrival] net miss
+    set ::clock_wire_delay $wire_delay
     set driver [clock_driver $net]
     lassign [$driver getLocation] driver_x driver_y
     set lead [expr {$bank_arrival - [arrival [get_pins [$driver getName]/Y]] \
-        - $::clock_wire_delay * double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+        - $bank_wire_delay * double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
     connect_pin [get_nets [$net getName]] [dict get $bank_pins $pin]
     lappend bank_drivers [list $pin $driver $lead]
     puts [format "Bank %s clocked from %s through a buffer, %.1f ps from the bank target (%s)" \
@@ -72,6 +79,15 @@ foreach entry $bank_drivers {
         -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
         -buffer_name clock_bank_$bank_index -net_name clock_bank_net_$bank_index
     [$pin getNet] setSigType CLOCK
+    if {$bank_repeater} {
+        # A second buffer just above the bank's top edge, over its clock pin, so that the pin sees
+        # a short wire and a sharp edge
+        set bank_box [[$pin getInst] getBBox]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [dict get $bank_pins $pin] \
+            -location [list [expr {double([$bank_box xMin]) / $dbu + 1.0}] [expr {double([$bank_box yMax]) / $dbu + 0.6}]] \
+            -buffer_name clock_bank_pin_$bank_index -net_name clock_bank_pin_net_$bank_index
+        [$pin getNet] setSigType CLOCK
+    }
     set delays [expr {int(round($lead / $bank_delay_step))}]
     set box [$pin getBBox]
     for {set index 0} {$index < $delays} {incr index} {
@@ -85,6 +101,21 @@ foreach entry $bank_drivers {
     }
     incr bank_index
 }
+
+# Delay buffers
+proc delay_clock_pin {pin count prefix} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::delay_buffer -load_pins $pin -location $location \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+        [$iterm getNet] setSigType CLOCK
+    }
+}
+set ::delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 18.0
 
 # Leaf repeaters
 # Leaves at the end of long tree wires saw 150 to 220 ps input slew once routed and clocked their
@@ -204,21 +235,6 @@ dict for {name sinks} $far_sinks {
         incr split
     }
 }
-
-# Delay buffers
-proc delay_clock_pin {pin count prefix} {
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [[$iterm getInst] getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $::delay_buffer -load_pins $pin -location $location \
-            -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-        [$iterm getNet] setSigType CLOCK
-    }
-}
-set ::delay_buffer BUFx2_ASAP7_75t_L
-set delay_step 18.0
 
 # Register arrivals by instance
 proc register_arrivals {} {
@@ -357,6 +373,34 @@ foreach inst [$block getInsts] {
         [expr {double($old_x) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($target) / $dbu}]]
 }
 detailed_placement
+# Banks, measured
+# In e12 the banks were clocked 72 to 273 ps at this step, against a target of the register median
+# less 80 ps (303 to 406 ps): the choice counts 2 ps a micron of wire from the chosen net, and bank
+# 11 hung on the root. Each bank's arrival is measured once every other clock edit stands, and delay buffers
+# ahead of its last buffer take up what is left, to within half a step.
+if {[info exists ::env(OFEC_BANK_MEASURED)] && $::env(OFEC_BANK_MEASURED)} {
+    estimate_parasitics -placement
+    set bank_pin_target [expr {[median $free_arrivals] - $bank_lead}]
+    set bank_index 0
+    foreach entry $bank_drivers {
+        lassign $entry pin driver lead
+        set value [arrival [dict get $bank_pins $pin]]
+        set count [expr {int(round(($bank_pin_target - $value) / $bank_delay_step))}]
+        set last [clock_driver [$pin getNet]]
+        puts [format "Bank %s measured at %.1f ps against %.1f ps: %d delay buffers" [[$pin getInst] getName] \
+            $value $bank_pin_target [expr {max($count, 0)}]]
+        if {$count > 0} {
+            delay_clock_pin [get_pins [$last getName]/A] $count clock_bank_pad_$bank_index
+        }
+        incr bank_index
+    }
+    estimate_parasitics -placement
+    foreach entry $bank_drivers {
+        lassign $entry pin driver lead
+        puts [format "Bank %s now at %.1f ps" [[$pin getInst] getName] [arrival [dict get $bank_pins $pin]]]
+    }
+}
+
 estimate_parasitics -placement
 puts "Clock edits: $repeaters repeaters, $split split leaves, $compare_index compare registers, $port_delays port registers delayed, [llength $moved_drivers] drivers moved"
 
