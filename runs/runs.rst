@@ -11,7 +11,9 @@ synthesis-test-patterns.rst (``syn-e16``, ``syn-e8``), placement.rst
 top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 (``e10``), top-t4.rst (``route-t4``, ``flat-t4``), engine-e11.rst (``e11``), top-t5.rst
 (``route-t5``, ``flat-t5``), engine-e12.rst (``e12``), top-t6.rst
-(``route-t6``, ``flat-t6``), top-inserted.rst and mutants.rst.
+(``route-t6``, ``flat-t6``), post-route-eco.rst (``eco-e12a``, ``eco-t6a``,
+``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``),
+top-inserted.rst and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
 
@@ -56,7 +58,16 @@ e12       ofec_engine   GDS           met     0       -41.0 (FF)     0          
 route-t6  ofec_decoder  global route  +13.6   0       +9.9           0          n/a      51 hold buffers, e11 views      (h)
 route-t6  ofec_decoder  GDS           -5.3    -5.3    -0.7 (FF)      0          0        10.30% hold buffers             (h)
 flat-t6   both          GDS           -28.8   -344.6  -4.7 (FF)      n/a        n/a      skew 417.7 ps SS, 288.9 FF      (h)
+eco-e12a  ofec_engine   GDS           -6.2    -6.2    -18.8 (FF)     0          0        patches lost, routing fails     (i)
+eco-t6a   ofec_decoder  GDS           met     0       -9.5 (scan)    0          0        patches lost, routing fails     (i)
+e13g      ofec_engine   global route  +1.80   0       -101.3         0          n/a      820 hold buffers at GRT         fe69587
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
+
+(i) ``eco-e12a`` and ``eco-t6a`` ran the ECO scripts of commit ``6ec07f3``
+without the changes that ``runs/post-route-eco.rst`` lists at its end, on
+``e12`` and on ``route-t6`` with ``e12``'s views; the engine was read by
+sign-off with ``--only parasitics,slack,clocks,electrical,ir,routing`` and
+the top in full up to its drc, which was stopped.
 
 (h) ``route-t6`` and ``flat-t6`` were built and read with the flow of
 commit ``bfb0bb9`` on ``e11``, whose views that commit's abstract step wrote
