@@ -13,6 +13,13 @@ What is still missing is listed under `Open items`_ at the end.
 Every measured figure below names its run. The top is run ``route-t5``,
 which was built from an empty build folder on the engine of run ``e11``.
 
+The release pair has since moved on: the engine of run ``e12`` and the top of
+run ``eco-t6b`` (the top of ``route-t6`` through its post-route ECO stage, on
+``e12``'s views), which ``make views`` now writes. The pins, the outline, the
+bump array and the chains are the same in both pairs. The figures below that
+name ``route-t5`` or ``e11`` have not yet been measured again on the release
+pair; its sign-off figures are in the README and in ``runs/``.
+
 Placement
 =========
 

@@ -33,10 +33,12 @@ ENGINE_CTS_SCRIPTS = $(addprefix flow/ofec_engine/,cts_finish.tcl clock_balance.
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/4_1_cts.odb $(ENGINE_CTS_SCRIPTS)
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/cts_finish.tcl RUN_LOG_NAME_STEM=4_2_cts_finish
 
-# Post-route ECO in a flow variant of its own, then fill, reports and GDS. Its result is the
-# release: the routed engine that sign-off, the top, the views and the own checks use.
+# Post-route ECO in a flow variant of its own, then fill, reports and GDS. Sign-off judges it with
+# -D results=$(ENGINE_ECO_RESULTS). Its second pass (eco-e12b) missed setup by 125.7 ps where the
+# routed engine met it, so the release, which sign-off, the top, the views and the own checks
+# use, stays the routed engine.
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/eco
-ENGINE_RELEASE = $(ENGINE_ECO_RESULTS)
+ENGINE_RELEASE = $(ENGINE_RESULTS)
 # Margins (ps) and rules of the ECO, read by flow/ofec_engine/eco.tcl: port registers further
 # than ECO_PORT_BAND from their mean move to a port register's net within ECO_PORT_REACH um;
 # leaves over ECO_CLOCK_SLEW at SS are sized or split; clock drivers closer than ECO_CLOCK_CLUSTER

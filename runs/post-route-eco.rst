@@ -71,8 +71,8 @@ Top, ``route-t6`` against ``eco-t6a`` (sign-off until drc):
 check                         ``route-t6``                    ``eco-t6a``
 ============================  ==============================  ==============================
 setup, SS                     -5.3 ps, 1 endpoint             met
-hold                          -0.7 ps at FF, ``ring_out_valid``  func met; scan shift and
-                                                              capture -3.8 ps at TT and -9.5
+hold                          -0.7 ps at FF,                  func met; scan shift and
+                              ``ring_out_valid``              capture -3.8 ps at TT and -9.5
                                                               ps at FF, 5 scan inputs
 clock pins over 60 ps, TT     25, worst 75.1 ps               2, worst 61.3 ps
 port registers over 50 ps     none                            13 of 135, 60.5 ps
@@ -109,3 +109,65 @@ Causes of what got worse
   (``runs/engine-clock-banks.rst``).
 
 These changes are in the second pass (``eco-e12b``, ``eco-t6b``).
+
+Pass 2
+======
+
+Runs ``eco-e12b`` and ``eco-t6b`` ran the scripts of commit ``6ec07f3``
+(margins ``ECO_SLEW_MARGIN=40``, hold 12 ps for the engine and 10 ps for the
+top) from the same routed databases, on 8 and 6 threads, the top again on
+``e12``'s views. Sign-off judged the top with every check, its drc in a run of
+its own (``--only drc``), and the engine with every check.
+
+The top's ECO added 183 cells (70 hold buffers, 104 slew buffers), resized
+11 and moved 207, and cloned nine strip leaves; detailed routing ended with no
+violation.
+
+============================  ==============================  ==============================
+check                         ``route-t6``                    ``eco-t6b``
+============================  ==============================  ==============================
+setup, SS                     -5.3 ps, 1 endpoint             +9.3 ps
+hold, func and bist           -0.7 ps at FF,                  +11.8 ps at FF
+                              ``ring_out_valid``
+hold, scan modes              met                             -1.9 ps at FF, 1 scan input
+clock pins over 60 ps, TT     25, worst 75.1 ps               none
+port registers over 50 ps     none                            none
+pins over 320 ps slew         1, 0.351 ns (``wire3236/A``)    the same pin, 0.354 ns
+static drop, VDD / VSS        0.55% / 0.42%                   0.49% / 0.37%
+routing, lvs, ir, gatesim,    pass                            pass
+equiv, rtl, crossings, grid,
+power, coverage, mutants,
+goals
+levels                        open (the engine)               open (the engine)
+hold buffers (own check)      10.30%                          10.88%
+scan wiring (own check)       5.69%                           5.87%
+============================  ==============================  ==============================
+
+``wire3236/A`` stays over the limit: the ECO's repair, which aims at 192 ps
+on its own extraction, did not take it, where sign-off's extraction reads
+354 ps. The cause of the difference is not yet found.
+
+The engine's ECO added 842 cells (495 hold buffers with the 12 ps margin,
+and 68 buffers and 64 resizes in the repair after legalization), resized 55
+and moved 143; detailed routing ended with no violation. Sign-off:
+
+============================  ==============================  ==============================
+check                         ``e12``                         ``eco-e12b``
+============================  ==============================  ==============================
+setup, SS                     met                             -125.7 ps, 7 endpoints (the
+                                                              collars' compare registers)
+hold, SS / TT / FF            -6.9 / -1.0 / -41.0 ps          met / -8.8 / -18.6 ps (33
+                                                              endpoints at FF)
+pins over 320 ps slew, SS     14, worst 0.628 ns              45, worst 0.675 ns
+hold buffers (own check)      7.89%                           8.62%
+scan wiring (own check)       5.10%                           5.04%
+============================  ==============================  ==============================
+
+Hold repair runs with ``-allow_setup_violations``, and with a 12 ps margin it
+delayed the compare paths, whose capture register is clocked 40 ps late on
+purpose, into a setup miss of 125.7 ps. Neither pass is better than ``e12``
+on every check, so the engine's release stays ``e12`` and its ECO stays a
+variant judged with ``-D results``. The ECO does not converge while it repairs
+on the old wires and then routes every net again: the next engine changes
+belong in the tree finish (``runs/engine-clock-banks.rst``), before routing,
+and a post-route pass should keep the routed wires of untouched nets.

@@ -60,6 +60,8 @@ route-t6  ofec_decoder  GDS           -5.3    -5.3    -0.7 (FF)      0          
 flat-t6   both          GDS           -28.8   -344.6  -4.7 (FF)      n/a        n/a      skew 417.7 ps SS, 288.9 FF      (h)
 eco-e12a  ofec_engine   GDS           -6.2    -6.2    -18.8 (FF)     0          0        patches lost, routing fails     (i)
 eco-t6a   ofec_decoder  GDS           met     0       -9.5 (scan)    0          0        patches lost, routing fails     (i)
+eco-e12b  ofec_engine   GDS           -125.7  -174.4  -18.6 (FF)     0          0        49.3%, 8.62% hold buffers       6ec07f3
+eco-t6b   ofec_decoder  GDS           +9.3    0       -1.9 (scan)    0          0        10.88% hold buffers             6ec07f3
 e13g      ofec_engine   global route  +1.80   0       -101.3         0          n/a      820 hold buffers at GRT         fe69587
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
