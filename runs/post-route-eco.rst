@@ -117,7 +117,11 @@ Runs ``eco-e12b`` and ``eco-t6b`` ran the scripts of commit ``6ec07f3``
 (margins ``ECO_SLEW_MARGIN=40``, hold 12 ps for the engine and 10 ps for the
 top) from the same routed databases, on 8 and 6 threads, the top again on
 ``e12``'s views. Sign-off judged the top with every check, its drc in a run of
-its own (``--only drc``), and the engine with every check.
+its own (``--only drc``). The engine's full run was stopped once its timing
+had shown the setup miss below, to free the cores; by then size, structure,
+grid, placement, lvs, equiv, crossings, parasitics, corners, coverage and
+bench had passed, and drc, routing, ir, clocks, gatesim and mutants had not
+reported.
 
 The top's ECO added 183 cells (70 hold buffers, 104 slew buffers), resized
 11 and moved 207, and cloned nine strip leaves; detailed routing ended with no
@@ -146,6 +150,24 @@ scan wiring (own check)       5.69%                           5.87%
 ``wire3236/A`` stays over the limit: the ECO's repair, which aims at 192 ps
 on its own extraction, did not take it, where sign-off's extraction reads
 354 ps. The cause of the difference is not yet found.
+
+Flat timing of the release pair (run ``flat-t6b``: ``make flat-timing`` on
+``e12`` and ``eco-t6b``, every mode at SS and FF):
+
+============================  ==============================  ==============================
+figure                        ``flat-t6`` (``e11``,           ``flat-t6b`` (``e12``,
+                              ``route-t6``)                   ``eco-t6b``)
+============================  ==============================  ==============================
+setup, SS                     -28.8 ps, 19 endpoints          -1.2 ps, 1 endpoint (engine 5's
+                                                              BIST failure bank into
+                                                              ``u_bist_control``)
+hold, SS                      +13.9 ps                        -6.9 ps, bank 0's read data in
+                                                              every engine (``e12``'s own)
+hold, FF                      -4.7 ps, two ring inputs        -15.3 ps at engine 0's
+                                                              ``in_data[39]`` (``e12``'s own);
+                                                              -5.1 ps at a ring input
+core-domain skew, SS / FF     417.7 / 288.9 ps                361.2 / 235.4 ps
+============================  ==============================  ==============================
 
 The engine's ECO added 842 cells (495 hold buffers with the 12 ps margin,
 and 68 buffers and 64 resizes in the repair after legalization), resized 55

@@ -62,6 +62,7 @@ eco-e12a  ofec_engine   GDS           -6.2    -6.2    -18.8 (FF)     0          
 eco-t6a   ofec_decoder  GDS           met     0       -9.5 (scan)    0          0        patches lost, routing fails     (i)
 eco-e12b  ofec_engine   GDS           -125.7  -174.4  -18.6 (FF)     0          0        49.3%, 8.62% hold buffers       6ec07f3
 eco-t6b   ofec_decoder  GDS           +9.3    0       -1.9 (scan)    0          0        10.88% hold buffers             6ec07f3
+flat-t6b  both          GDS           -1.2    -1.2    -15.3 (FF)     n/a        n/a      skew 361.2 ps SS, 235.4 FF      d511826
 e13g      ofec_engine   global route  +1.80   0       -101.3         0          n/a      820 hold buffers at GRT         fe69587
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 

@@ -36,7 +36,12 @@ registers meet the clock check (`route-t6`: 25 pins up to 75.1 ps). Its
 sign-off (`eco-t6b`, every check; drc in a run of its own) misses hold by
 1.9 ps at FF on one scan input in the scan modes and slew on one pin
 (354 ps against 320), and passes lvs, routing, ir, rtl, equiv, gatesim,
-crossings, the grid, power, coverage, mutants and goals.
+crossings, the grid, power, coverage, mutants and goals. In flat timing of
+the pair (`flat-t6b`) the one path between the levels that misses is engine
+5's BIST failure bank into the BIST controller, by 1.2 ps at SS (`flat-t6`:
+-19.0 ps), besides hold at FF on two ring inputs (-5.1 ps) against a ring
+reference that counts the engines' ring registers; the other flat misses are
+the engine's own.
 
 The engine's ECO stage did not improve the engine. Its first pass
 (`eco-e12a`) met port skew, clock slew and the VDD drop, and halved the hold
@@ -77,8 +82,8 @@ changed it since, each with its reason from the top's gate-level runs.
 | engine hold slack, every corner | 0 | -6.9 ps at SS, -1.0 ps at TT, -41.0 ps at FF (sign-off) | `e12` |
 | engine port registers from the mean | 50 ps | 1 of 196 over, 123.6 ps (`in_data[39]`) | `e12` |
 | top setup / hold slack, own paths | 0 | setup +9.3 ps at SS; hold met in func and bist (+11.8 ps at FF), -1.9 ps at FF in the scan modes (1 scan input) (sign-off; `route-t6`: setup -5.3 ps, output hold -0.7 ps) | `eco-t6b` |
-| every mode at SS and FF, flat timing | 0 | setup -28.8 ps (func and bist, SS, `e11`'s clock-gate enable inside the engines, which `e12` meets alone) and -19.0 ps on engine 5's BIST failure bank into the BIST controller; hold +13.9 ps at SS and -4.7 ps at FF at two ring inputs, in every mode | `flat-t6` |
-| skew over the core domain, flat | 100 ps | 417.7 ps at SS, 288.9 ps at FF (the engine's banks early, its compare registers late) | `flat-t6` |
+| every mode at SS and FF, flat timing | 0 | setup -1.2 ps (func and bist, SS) on engine 5's BIST failure bank into the BIST controller (`flat-t6`: -28.8 ps); hold -6.9 ps at SS and -15.3 ps at FF inside the engines (`e12`'s own misses), -5.1 ps at FF at a ring input | `flat-t6b` |
+| skew over the core domain, flat | 100 ps | 361.2 ps at SS, 235.4 ps at FF (the engine's banks early, its compare registers late; `flat-t6`: 417.7 / 288.9) | `flat-t6b` |
 | engine register arrivals, SS | 50 ps spread (plan) | 358 to 558 ps | `e12` |
 | clock pins over 60 ps at TT, engine / top | none | 5 (241 ps) / none (`route-t6`: 25, 75.1 ps) | `e12`, `eco-t6b` |
 | slew over 320 ps at SS, engine / top | none | 14 pins (628 ps) / 1 pin (354 ps) | `e12`, `eco-t6b` |
@@ -88,9 +93,9 @@ changed it since, each with its reason from the top's gate-level runs.
 | hold-buffer area, engine / top | under 8% | 7.89% / 10.88% (`route-t6`: 10.30%) | `e12`, `eco-t6b` |
 | scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `eco-t6b` |
 | scan wiring, engine / block | under 5% | 5.10% / 5.87% of routed length | `e12`, `eco-t6b` |
-| scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `route-t6` |
+| scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `eco-t6b` with `e12` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `route-t6` |
+| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `eco-t6b` with `e12` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e11` |
 | engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.667% / 0.706% (sign-off; `e11` 0.519% / 0.589%) | `e12` |
 | top static IR drop, VDD / VSS | 1.8% | 0.49% / 0.37% (sign-off) | `eco-t6b` |
@@ -119,7 +124,7 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- Flat core-domain skew: 417.7 ps at SS against 100 (`flat-t6`). The engine
+- Flat core-domain skew: 361.2 ps at SS against 100 (`flat-t6b`). The engine
   clocks its banks 76 to 206 ps ahead of its registers' median and its
   compare registers 40 ps late; the tree-finish change for the banks is
   judged at global route only (`e13g`). The collars also drift 80 to 125 um
