@@ -193,3 +193,15 @@ variant judged with ``-D results``. The ECO does not converge while it repairs
 on the old wires and then routes every net again: the next engine changes
 belong in the tree finish (``runs/engine-clock-banks.rst``), before routing,
 and a post-route pass should keep the routed wires of untouched nets.
+
+Hand-off checks on the release pair
+===================================
+
+On ``e12`` and ``eco-t6b``, with the flow of commit ``d511826``:
+``make views views-break`` wrote every view and its negative tests failed as
+they must; ``make scan-definitions scan-definitions-check`` found the 16
+chain definitions equal to the netlist, and the scan shift through the top's
+final netlist with six engines shifted all 16 chains of 2,118 to 2,119 flops
+exactly (450 s); ``make bist-handoff`` passed the clean banks and reported all
+8 stuck cells at their engine, bank and row, and both negative tests failed
+as they must.
