@@ -116,8 +116,9 @@ Pass 2
 Runs ``eco-e12b`` and ``eco-t6b`` ran the scripts of commit ``6ec07f3``
 (margins ``ECO_SLEW_MARGIN=40``, hold 12 ps for the engine and 10 ps for the
 top) from the same routed databases, on 8 and 6 threads, the top again on
-``e12``'s views. Sign-off judged the top with every check, its drc in a run of
-its own (``--only drc``). The engine's full run was stopped once its timing
+``e12``'s views. Sign-off judged the top with every check but drc, which was
+started in runs of its own (``--only drc``) and had not finished when this
+record was written. The engine's full run was stopped once its timing
 had shown the setup miss below, to free the cores; by then size, structure,
 grid, placement, lvs, equiv, crossings, parasitics, corners, coverage and
 bench had passed, and drc, routing, ir, clocks, gatesim and mutants had not

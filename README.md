@@ -33,10 +33,12 @@ of each run name it, and `runs/runs.rst` lists them with their commits.
 The top's ECO stage closed what it was for: setup and output hold now meet
 (`route-t6`: -5.3 ps and -0.7 ps), and the strips' clock pins and port
 registers meet the clock check (`route-t6`: 25 pins up to 75.1 ps). Its
-sign-off (`eco-t6b`, every check; drc in a run of its own) misses hold by
-1.9 ps at FF on one scan input in the scan modes and slew on one pin
-(354 ps against 320), and passes lvs, routing, ir, rtl, equiv, gatesim,
-crossings, the grid, power, coverage, mutants and goals. In flat timing of
+sign-off (`eco-t6b`, every check but drc) misses hold by 1.9 ps at FF on one
+scan input in the scan modes and slew on one pin (354 ps against 320), and
+passes lvs, routing, ir, rtl, equiv, gatesim, crossings, the grid, power,
+coverage, mutants and goals. Its drc, started in a run of its own, had not
+finished when these figures were committed; the layout before the ECO
+(`route-t6`) passed it. In flat timing of
 the pair (`flat-t6b`) the one path between the levels that misses is engine
 5's BIST failure bank into the BIST controller, by 1.2 ps at SS (`flat-t6`:
 -19.0 ps), besides hold at FF on two ring inputs (-5.1 ps) against a ring
