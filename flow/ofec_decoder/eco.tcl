@@ -37,6 +37,30 @@ foreach net [$block getNets] {
     dict set net_pins [$net getName] [lsort $pins]
 }
 
+# Nets whose pins changed, or whose cells moved or changed master
+proc changed_nets {block masters locations net_pins} {
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+            if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[$inst getMaster] getName]
+                || [dict get $locations $inst_name] ne [$inst getLocation]} {
+                set moved 1
+            }
+        }
+        if {$moved || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
+            lappend changed $net
+        }
+    }
+    return $changed
+}
+
 # Repairs
 # The flow's own repair met its margins at global route, and the last picoseconds come from the
 # routed wires: slew first, then setup, then hold. A 15 ps hold margin added 221 buffers to
@@ -93,43 +117,75 @@ dict for {name slew} $slow_leaves {
     incr clock_split
 }
 
+# Clock wires
+# repair_design leaves clock nets alone and the leaf check reads only the registers' clock pins, so
+# a long ring_clk wire between two tree buffers kept 351 ps at wire3236/A through the top's first
+# ECO. Any clock pin over the repair margin of the kit's 320 ps limit gets a trunk buffer midway
+# between it and its driver.
+set clock_wire_slew [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100}]
+set dbu [$block getDbUnitsPerMicron]
+set repeater 0
+foreach pin [get_pins -hierarchical -filter "direction==input" *] {
+    if {![sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "INF" || $slew <= $clock_wire_slew} continue
+    set load [sta::sta_to_db_pin $pin]
+    set driver NULL
+    foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found load_x load_y
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(TOP_CLOCK_TRUNK_CELL) -load_pins $pin -location [list $x $y] \
+        -buffer_name clock_repeater_$repeater -net_name clock_repeater_${repeater}_net
+    puts [format "ECO: clock pin %s at %.1f ps, repeater clock_repeater_%d at (%.1f, %.1f)" \
+        [get_full_name $pin] $slew $repeater $x $y]
+    incr repeater
+}
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# Parasitics of the edited design
+# read_spef puts route-t6's wire back on a net whose pins the repairs changed. The top's first ECO
+# so kept 13.9 fF on u_framing_status.core_hold[7]/QN after a slew buffer had taken its far load,
+# timed the scan hold path to u_framing.error_count[4]/SI at +30.5 ps, and sign-off found -1.9 ps
+# once it was routed again. Every changed net is estimated from placement after the read.
+proc read_edited_parasitics {spef changed} {
+    estimate_parasitics -placement
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    foreach net $changed {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+}
+read_edited_parasitics $spef [changed_nets $block $masters $locations $net_pins]
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Timing repairs
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 # Legalization moved some new cells up to 18 um where the rows were full (the engine's first ECO:
 # hold buffers at bank 0's read data then slewed over 400 ps once routed). Their nets are judged
 # again on placement estimates, and repaired before routing.
-estimate_parasitics -placement
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_edited_parasitics $spef [changed_nets $block $masters $locations $net_pins]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # Wires of every net whose pins changed, moved or changed master
-set touched {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set inst_name [$inst getName]
-        lappend pins "$inst_name/[[$iterm getMTerm] getName]"
-        if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[$inst getMaster] getName]
-            || [dict get $locations $inst_name] ne [$inst getLocation]} {
-            set moved 1
-        }
-    }
-    if {$moved || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
-        lappend touched $net
-    }
-}
+set touched [changed_nets $block $masters $locations $net_pins]
 set added 0
 set resized 0
 set moved_cells 0
