@@ -76,6 +76,12 @@ export OFEC_BANK_LEAD ?= 30
 export OFEC_BANK_REPEATER ?= 1
 export OFEC_BANK_WIRE_DELAY ?= 0.5
 export OFEC_BANK_MEASURED ?= 1
+# Registers further than this many um from their leaf move onto a nearer leaf's net (in_data[39],
+# 63 um from its leaf, was clocked 124 ps late at sign-off in e12), and clock drivers
+# within this many um of each other are spread beside the VDD straps (e12's drop peaked under
+# clustered clock buffers).
+export OFEC_SINK_FAR ?= 30
+export OFEC_CLOCK_CLUSTER ?= 2.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 

@@ -167,6 +167,69 @@ foreach pin [get_pins -of_objects $port_cells -filter "is_clock==1"] {
 }
 set port_registers [lsort -unique $port_registers]
 
+# Far sinks
+# A register far from its leaf hangs on the leaf's long wire, or on a split buffer at the end of it.
+# In e12 in_data[39] stood 60 um from its leaf with 245 ps of clock slew and was clocked 124 ps after
+# the register mean at sign-off, and in a trial of this step collar 8's compare register sat on a
+# split buffer 80 um from its leaf, 66 ps after its read registers, which left 105 ps of hold at
+# global route. A register further than OFEC_SINK_FAR um from its net's driver moves to the leaf
+# net under the same gate (or none) whose driver is nearest to it, if that driver lies within
+# OFEC_SINK_FAR um, and if its arrival lies within 25 ps of the old leaf's, since the trial moved
+# registers of the register tree onto the gates' tree, whose leaves are clocked about 100 ps earlier.
+# The split below takes the registers that found no nearer leaf.
+set sink_arrival_window 25.0
+set sink_far [expr {[info exists ::env(OFEC_SINK_FAR)] ? $::env(OFEC_SINK_FAR) : 0}]
+set sink_moves 0
+if {$sink_far > 0} {
+    estimate_parasitics -placement
+    set leaf_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} continue
+        lassign [$driver getLocation] x y
+        lappend leaf_nets [list $net $x $y [clock_gate $net] [arrival [get_pins [$driver getName]/Y]]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver [clock_driver $net]
+        if {$driver eq "" || [string match ICG* [[$inst getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+        if {$distance <= $sink_far} continue
+        set gate [clock_gate $net]
+        set own_arrival [arrival [get_pins [$driver getName]/Y]]
+        if {$own_arrival eq ""} continue
+        set best ""
+        set best_distance $sink_far
+        foreach candidate $leaf_nets {
+            lassign $candidate other_net other_x other_y other_gate other_arrival
+            if {$other_net eq $net || $other_gate ne $gate || $other_arrival eq ""} continue
+            if {abs($other_arrival - $own_arrival) > $sink_arrival_window} continue
+            set other_distance [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $dbu}]
+            if {$other_distance < $best_distance} {
+                set best $other_net
+                set best_distance $other_distance
+            }
+        }
+        if {$best eq ""} {
+            puts [format "Sink %s: %.1f um from its driver, no leaf nearer" [$inst getName] $distance]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "Sink %s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] $distance \
+            [$best getName] $best_distance]
+        incr sink_moves
+    }
+}
+
 # Far registers
 # Registers 20 to 40 um from their leaf buffer slewed over the 60 ps clock limit at TT once routed.
 # Each leaf with such registers gets a buffer among them. Port registers are left out, because
@@ -372,6 +435,95 @@ foreach inst [$block getInsts] {
     puts [format "%s moved from x %.2f to %.2f, next to the strap at %.2f" [$inst getName] \
         [expr {double($old_x) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($target) / $dbu}]]
 }
+# Crowded clock drivers
+# In e12 the worst VSS drop (0.706%) lay under the root buffer and the two bank buffers placed
+# beside it, and the VDD peak where two or three leaves stood side by side. A clock driver whose
+# centre lies within OFEC_CLOCK_CLUSTER um of another's moves beside the nearest VDD strap, in its
+# row or two rows up or down (same orientation), at a spot at least that far from every other
+# clock driver and within 8 um, as the post-route ECO does for leaves. Nothing is routed yet, so
+# trunk buffers move too.
+set spread_drivers 0
+set cluster_um [expr {[info exists ::env(OFEC_CLOCK_CLUSTER)] ? $::env(OFEC_CLOCK_CLUSTER) : 0}]
+if {$cluster_um > 0} {
+    set vdd_straps {}
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getDY] < [$box getDX]} continue
+            if {[[$box getTechLayer] getName] eq "M5"} {
+                lappend vdd_straps [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    set vdd_straps [lsort -integer -unique $vdd_straps]
+    set centres [dict create]
+    set cluster_insts {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+                set box [$inst getBBox]
+                dict set centres [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2}]]
+                lappend cluster_insts $inst
+                break
+            }
+        }
+    }
+    set cluster_distance [expr {$cluster_um * $dbu}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach inst $cluster_insts {
+        set name [$inst getName]
+        lassign [dict get $centres $name] x y
+        set crowded 0
+        dict for {other centre} $centres {
+            if {$other eq $name} continue
+            lassign $centre other_x other_y
+            if {abs($other_x - $x) + abs($other_y - $y) < $cluster_distance} { set crowded 1; break }
+        }
+        if {!$crowded} continue
+        set box [$inst getBBox]
+        set width [$box getDX]
+        set best ""
+        set best_cost Inf
+        foreach strap $vdd_straps {
+            if {abs($strap - $x) > 8 * $dbu} continue
+            foreach side {-1 1} {
+                set new_x [expr {$strap + $side * ($width / 2 + $dbu / 10)}]
+                foreach step {-2 0 2} {
+                    set new_y [expr {$y + $step * $row_height}]
+                    set free 1
+                    dict for {other centre} $centres {
+                        if {$other eq $name} continue
+                        lassign $centre other_x other_y
+                        if {abs($other_x - $new_x) + abs($other_y - $new_y) < $cluster_distance} { set free 0; break }
+                    }
+                    if {!$free} continue
+                    set cost [expr {abs($new_x - $x) + abs($new_y - $y)}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $new_x $new_y]
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "Clock driver $name is crowded and found no free strap spot"
+            continue
+        }
+        lassign $best new_x new_y
+        set core_x [[[lindex [$block getRows] 0] getBBox] xMin]
+        $inst setLocation [expr {(($new_x - $width / 2 - $core_x) / $site) * $site + $core_x}] \
+            [expr {[$box yMin] + ($new_y - $y)}]
+        set box [$inst getBBox]
+        dict set centres $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        puts [format "Clock driver %s spread from (%.2f, %.2f) beside the strap at (%.2f, %.2f)" $name \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+        incr spread_drivers
+    }
+}
 detailed_placement
 # Banks, measured
 # In e12 the banks were clocked 72 to 273 ps at this step, against a target of the register median
@@ -402,7 +554,7 @@ if {[info exists ::env(OFEC_BANK_MEASURED)] && $::env(OFEC_BANK_MEASURED)} {
 }
 
 estimate_parasitics -placement
-puts "Clock edits: $repeaters repeaters, $split split leaves, $compare_index compare registers, $port_delays port registers delayed, [llength $moved_drivers] drivers moved"
+puts "Clock edits: $repeaters repeaters, $split split leaves, $compare_index compare registers, $sink_moves far sinks moved, $port_delays port registers delayed, [llength $moved_drivers] drivers moved, $spread_drivers crowded drivers spread"
 
 # Scan chains within clock leaves
 source $::env(OFEC_FLOW)/ofec_engine/scan_order.tcl
