@@ -206,3 +206,21 @@ final netlist with six engines shifted all 16 chains of 2,118 to 2,119 flops
 exactly (450 s); ``make bist-handoff`` passed the clean banks and reported all
 8 stuck cells at their engine, bank and row, and both negative tests failed
 as they must.
+
+Drc of eco-t6b and a third top pass
+===================================
+
+``signoff run ... --only drc -j 4`` on ``eco-t6b`` passed (7,642 s, 437 of
+the die's 2,184 windows).
+
+The two misses of ``eco-t6b`` were traced on its database. The closing
+reading of the ECO already matched sign-off (hold -1.90 ps, 354 ps at
+``wire3236/A``); the repairs had judged other parasitics. ``read_spef`` put
+``route-t6``'s 13.9 fF back on ``u_framing_status.core_hold[7]``'s output
+after a slew buffer had taken its far load, so hold repair read that scan
+path at +30.5 ps, and ``repair_design`` skips the ring_clk net behind
+``wire3236/A``. Commit ``0543026`` estimates every changed net after the read
+and gives clock pins over the margin a midway repeater. Run ``eco-t6c`` (that
+commit, ``route-t6`` with ``e12``'s views, 4 threads) routed with no
+violation, but its closing reading is setup -1.70 ps and hold -6.36 ps; its
+sign-off has not been run, so ``eco-t6b`` stays the top's release.

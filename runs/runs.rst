@@ -12,7 +12,7 @@ top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 (``e10``), top-t4.rst (``route-t4``, ``flat-t4``), engine-e11.rst (``e11``), top-t5.rst
 (``route-t5``, ``flat-t5``), engine-e12.rst (``e12``), top-t6.rst
 (``route-t6``, ``flat-t6``), post-route-eco.rst (``eco-e12a``, ``eco-t6a``,
-``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``),
+``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``), engine-e14.rst (``e14``),
 top-inserted.rst and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.

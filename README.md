@@ -36,9 +36,7 @@ registers meet the clock check (`route-t6`: 25 pins up to 75.1 ps). Its
 sign-off (`eco-t6b`, every check but drc) misses hold by 1.9 ps at FF on one
 scan input in the scan modes and slew on one pin (354 ps against 320), and
 passes lvs, routing, ir, rtl, equiv, gatesim, crossings, the grid, power,
-coverage, mutants and goals. Its drc, started in a run of its own, had not
-finished when these figures were committed; the layout before the ECO
-(`route-t6`) passed it. In flat timing of
+coverage, mutants and goals. Its drc, run on its own, passes. In flat timing of
 the pair (`flat-t6b`) the one path between the levels that misses is engine
 5's BIST failure bank into the BIST controller, by 1.2 ps at SS (`flat-t6`:
 -19.0 ps), besides hold at FF on two ring inputs (-5.1 ps) against a ring
@@ -66,6 +64,17 @@ each bank's clock pin and measures and pads each bank: at global route
 (trial `e13g`) the banks' lead fell to 22 to 96 ps and the engine's whole
 range from 334 to 179 ps on estimates, with fewer hold buffers
 (`runs/engine-clock-banks.rst`). That change is not yet routed.
+
+Since then, the drc of `eco-t6b` passed. Run `e14` (commit `7d4edd2`)
+routes the engine with a tree finish that also moves registers far from
+their leaf and spreads crowded clock drivers (`runs/engine-e14.rst`): hold
+at FF -17.8 ps (`e12`: -41.0), port registers up to 54.1 ps from the mean
+(`e12`: 123.6), slew 0.431 ns (`e12`: 0.628), hold buffers 6.69%, but setup
+-8.6 ps on one clock-gate enable, 11 clock pins up to 143.6 ps and scan
+wiring 5.31%; its sign-off was stopped before ir and drc. The top's third
+ECO pass (`eco-t6c`) routed clean but reads -1.70 ps setup and -6.36 ps hold
+in its own closing reading and has no sign-off yet. Neither replaces the
+release pair.
 
 The RTL is frozen at commit `76b76af`: commits `9dd34b5` and `5fa25da`
 changed it since, each with its reason from the top's gate-level runs.
