@@ -441,7 +441,8 @@ foreach inst [$block getInsts] {
 # centre lies within OFEC_CLOCK_CLUSTER um of another's moves beside the nearest VDD strap, in its
 # row or two rows up or down (same orientation), at a spot at least that far from every other
 # clock driver and within 8 um, as the post-route ECO does for leaves. Nothing is routed yet, so
-# trunk buffers move too.
+# trunk buffers move too. Clock gates stay where the placer put them and only count as neighbours:
+# in e14 a gate moved 5 um from its enable logic missed setup by 8.6 ps at sign-off.
 set spread_drivers 0
 set cluster_um [expr {[info exists ::env(OFEC_CLOCK_CLUSTER)] ? $::env(OFEC_CLOCK_CLUSTER) : 0}]
 if {$cluster_um > 0} {
@@ -466,7 +467,7 @@ if {$cluster_um > 0} {
                 set box [$inst getBBox]
                 dict set centres [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
                     [expr {([$box yMin] + [$box yMax]) / 2}]]
-                lappend cluster_insts $inst
+                if {![string match ICG* [$master getName]]} { lappend cluster_insts $inst }
                 break
             }
         }
