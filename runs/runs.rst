@@ -12,7 +12,7 @@ top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 (``e10``), top-t4.rst (``route-t4``, ``flat-t4``), engine-e11.rst (``e11``), top-t5.rst
 (``route-t5``, ``flat-t5``), engine-e12.rst (``e12``), top-t6.rst
 (``route-t6``, ``flat-t6``), post-route-eco.rst (``eco-e12a``, ``eco-t6a``,
-``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``), engine-e14.rst (``e14``),
+``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``), engine-e14.rst (``e14``), engine-e15.rst (``e15``),
 top-inserted.rst and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
@@ -64,6 +64,10 @@ eco-e12b  ofec_engine   GDS           -125.7  -174.4  -18.6 (FF)     0          
 eco-t6b   ofec_decoder  GDS           +9.3    0       -1.9 (scan)    0          0        10.88% hold buffers             6ec07f3
 flat-t6b  both          GDS           -1.2    -1.2    -15.3 (FF)     n/a        n/a      skew 361.2 ps SS, 235.4 FF      d511826
 e13g      ofec_engine   global route  +1.80   0       -101.3         0          n/a      820 hold buffers at GRT         fe69587
+e14       ofec_engine   global route  n/k     n/k     -78.5 (start)  0          n/a      648 hold buffers at GRT         (j)
+e14       ofec_engine   GDS           -8.6    -8.6    -17.8 (FF)     0          0        48.8%, 6.69% hold buffers       (j)
+e15       ofec_engine   global route  -4.34   -4.34   -70.2 (start)  0          n/a      933 hold buffers at GRT         66abbeb
+e15       ofec_engine   GDS           +9.5    0       -14.7 (FF)     0          0        48.8%, 6.72% hold buffers       66abbeb
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (i) ``eco-e12a`` and ``eco-t6a`` ran the ECO scripts of commit ``6ec07f3``
@@ -103,3 +107,9 @@ names the SI pins inside the engines.
 (*) The run used the RTL in the working tree shortly before commit
 ``11c0e91``, whose decoder was still changing, so a rebuild at that commit
 can differ by a few tens of cells (a second build then gave 42,136).
+
+(j) ``e14`` ran the tree finish of commit ``7d4edd2`` on ``e12``'s
+placement, with the tree step run again; its setup at global route was not
+kept. For ``e14`` and ``e15`` the hold column at global route gives the
+worst hold at the start of repair. ``e15`` is built from synthesis with the
+flow of ``66abbeb``; its sign-off read the routed database of the run.

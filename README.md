@@ -76,6 +76,17 @@ ECO pass (`eco-t6c`) routed clean but reads -1.70 ps setup and -6.36 ps hold
 in its own closing reading and has no sign-off yet. Neither replaces the
 release pair.
 
+Run `e15` (commit `66abbeb`, `runs/engine-e15.rst`) builds the engine from
+synthesis with that tree finish, clock gates no longer moved. Its full
+sign-off meets setup (+9.5 ps), hold at SS and TT, the VDD drop and drc,
+and misses hold at FF by 14.7 ps on an input into a late port register,
+port skew on 11 of 196 registers (80.6 ps), 11 clock pins up to 99.8 ps,
+6 pins up to 0.536 ns of slew and the VSS drop (0.661%); hold buffers are
+6.72% and scan wiring 5.40%. It is the engine that the committed flow now
+builds and is better than `e12` on every figure but port skew, but the top
+has not been laid out on its views, so the figures of the table stay those
+of the release pair `e12` and `eco-t6b`.
+
 The RTL is frozen at commit `76b76af`: commits `9dd34b5` and `5fa25da`
 changed it since, each with its reason from the top's gate-level runs.
 
