@@ -29,37 +29,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set locations [$inst getName] [$inst getLocation]
 }
-set net_pins [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    dict set net_pins [$net getName] [lsort $pins]
-}
-
-# Nets whose pins changed, or whose cells moved or changed master
-proc changed_nets {block masters locations net_pins} {
-    set changed {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        set pins {}
-        set moved 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set inst_name [$inst getName]
-            lappend pins "$inst_name/[[$iterm getMTerm] getName]"
-            if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[$inst getMaster] getName]
-                || [dict get $locations $inst_name] ne [$inst getLocation]} {
-                set moved 1
-            }
-        }
-        if {$moved || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
-            lappend changed $net
-        }
-    }
-    return $changed
-}
+source $::env(OFEC_FLOW)/common/eco_nets.tcl
+set net_pins [net_pin_map $block]
 
 # Repairs
 # The flow's own repair met its margins at global route, and the last picoseconds come from the
@@ -151,19 +122,6 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 
-# Parasitics of the edited design
-# read_spef puts route-t6's wire back on a net whose pins the repairs changed. The top's first ECO
-# so kept 13.9 fF on u_framing_status.core_hold[7]/QN after a slew buffer had taken its far load,
-# timed the scan hold path to u_framing.error_count[4]/SI at +30.5 ps, and sign-off found -1.9 ps
-# once it was routed again. Every changed net is estimated from placement after the read.
-proc read_edited_parasitics {spef changed} {
-    estimate_parasitics -placement
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-    foreach net $changed {
-        est::estimate_parasitic_net [get_nets [$net getName]]
-    }
-}
 read_edited_parasitics $spef [changed_nets $block $masters $locations $net_pins]
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

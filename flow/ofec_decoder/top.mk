@@ -67,7 +67,7 @@ top-eco:
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory top-scan-chains TOP_SCAN_STAGE=6_final
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ofec_decoder/eco.tcl flow/ofec_decoder/pre_global_route.tcl \
-    flow/common/clock_clone.tcl
+    flow/common/clock_clone.tcl flow/common/eco_nets.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_base.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc

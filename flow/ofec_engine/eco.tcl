@@ -43,6 +43,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set locations [$inst getName] [$inst getLocation]
 }
+source $::env(OFEC_FLOW)/common/eco_nets.tcl
+set net_pins [net_pin_map $block]
 
 remove_fillers
 if {[info exists ::env(FASTROUTE_TCL)]} {
@@ -133,6 +135,12 @@ dict for {name inst} $port_flops {
     if {$clock_pin eq ""} continue
     dict set port_pins [get_full_name $clock_pin] $clock_pin
 }
+# Sign-off judges the port registers against the mean of every register (banks left out) at SS,
+# and e15's sign-off read port registers up to 80.6 ps after that mean (in_data[8]); eco-e12a
+# measured against the port registers' own mean instead. A port register
+# further than ECO_PORT_BAND from the register mean moves to the clock net of a register under the
+# same clock gate (or none) within ECO_PORT_REACH um, whose arrival lies nearest that mean: a
+# register on a net of another gate would change what the design does.
 set port_arrivals [dict create]
 dict for {name pin} $port_pins {
     dict set port_arrivals $name [late_arrival $pin]
@@ -141,29 +149,47 @@ set count [dict size $port_arrivals]
 if {$count == 0} {
     error "no port registers found"
 }
-set mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / $count}]
-puts [format "ECO: %d port registers, mean clock arrival %.1f ps at SS" $count $mean]
+set ::eco_gates [dict create]
+proc net_gate {net} {
+    set name [$net getName]
+    if {![dict exists $::eco_gates $name]} { dict set ::eco_gates $name [clock_gate $net] }
+    return [dict get $::eco_gates $name]
+}
+set registers {}
+set register_sum 0.0
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [late_arrival $pin]
+    if {$arrival eq "INF" || $arrival eq "-INF"} continue
+    lappend registers [list $pin [$iterm getNet] $arrival {*}[pin_location $pin]]
+    set register_sum [expr {$register_sum + $arrival}]
+}
+if {[llength $registers] == 0} {
+    error "no core_clk registers found"
+}
+set mean [expr {$register_sum / [llength $registers]}]
+puts [format "ECO: %d port registers, %d registers, register mean clock arrival %.1f ps at SS" $count \
+    [llength $registers] $mean]
 set port_moves 0
 dict for {name arrival} $port_arrivals {
     if {abs($arrival - $mean) <= $::env(ECO_PORT_BAND)} continue
     set pin [dict get $port_pins $name]
     lassign [pin_location $pin] x y
     set own_net [[sta::sta_to_db_pin $pin] getNet]
+    set own_gate [net_gate $own_net]
     set best ""
     set best_error [expr {abs($arrival - $mean)}]
-    dict for {other other_arrival} $port_arrivals {
-        if {$other eq $name} continue
-        set other_pin [dict get $port_pins $other]
-        set other_net [[sta::sta_to_db_pin $other_pin] getNet]
+    foreach entry $registers {
+        lassign $entry other_pin other_net other_arrival other_x other_y
         if {$other_net eq $own_net} continue
-        lassign [pin_location $other_pin] other_x other_y
         if {double(abs($other_x - $x) + abs($other_y - $y)) / $dbu > $::env(ECO_PORT_REACH)} continue
         set error [expr {abs($other_arrival - $mean)}]
-        if {$error < $best_error - 10.0} {
-            set best $other_net
-            set best_error $error
-            set best_arrival $other_arrival
-        }
+        if {$error >= $best_error - 10.0} continue
+        if {[net_gate $other_net] ne $own_gate} continue
+        set best $other_net
+        set best_error $error
+        set best_arrival $other_arrival
     }
     if {$best eq ""} {
         puts [format "ECO: port register %s at %.1f ps has no better net within %s um" $name $arrival $::env(ECO_PORT_REACH)]
@@ -315,15 +341,15 @@ foreach entry $drivers {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
 }
 
-# Slew, capacitance, setup and hold on the routed parasitics. New nets get placement estimates.
-# Setup repair removes no buffer: the incremental global router lost a net whose buffer an
-# earlier trial removed (GRT-0703).
-estimate_parasitics -placement
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# Slew, capacitance, setup and hold on the routed parasitics; every net that the edits changed
+# gets a placement estimate, since read_spef would put its routed wire back (the top's ECO
+# lesson). Setup repair removes no buffer: the incremental global router lost a net whose buffer
+# an earlier trial removed (GRT-0703). Hold repair may not break setup: in eco-e12b it did, with
+# -allow_setup_violations, and missed setup by 125.7 ps on the collars' compare registers.
+read_edited_parasitics $spef [changed_nets $block $masters $locations $net_pins]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new, resized and moved cells move in legalization.
 set locked {}
@@ -344,9 +370,7 @@ detailed_placement
 # Legalization moved some new cells up to 18 um where the rows were full (the engine's first ECO:
 # hold buffers at bank 0's read data then slewed over 400 ps once routed). Their nets are judged
 # again on placement estimates, and repaired before routing.
-estimate_parasitics -placement
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_edited_parasitics $spef [changed_nets $block $masters $locations $net_pins]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 detailed_placement
 foreach inst $locked {
