@@ -46,7 +46,7 @@ ENGINE_RELEASE = $(ENGINE_RESULTS)
 # reads an engine's hold worse than its own sign-off.
 ENGINE_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12 ECO_CLOCK_SLEW=45 \
     ECO_PORT_BAND=35 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=2.0
-ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_global_route.tcl) flow/common/clock_clone.tcl
+ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_global_route.tcl) $(addprefix flow/common/,clock_clone.tcl eco_nets.tcl)
 .PHONY: engine-eco
 engine-eco: engine-route
 	$(MAKE) --no-print-directory $(ENGINE_ECO_RESULTS)/6_final.gds
@@ -71,6 +71,21 @@ engine-abstract:
 	        ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(ENGINE_ABSTRACT_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb \
 	        ABSTRACT_SPEF=$(ENGINE_ABSTRACT_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).spef ABSTRACT_DIR=$(ENGINE_ABSTRACT_DIR) \
 	        ABSTRACT_PROPAGATED=$(if $(filter 3_%,$(ENGINE_ABSTRACT_SOURCE)),0,1) || exit 1; \
+	done
+
+# Core clock arrivals at the registers of a saved stage, one session a corner, with the stage's
+# SPEF where the flow wrote one and placement estimates otherwise
+ENGINE_ARRIVALS_STAGE ?= 6_final
+ENGINE_ARRIVALS_RESULTS = $(if $(filter 6_final,$(ENGINE_ARRIVALS_STAGE)),$(ENGINE_RELEASE),$(ENGINE_RESULTS))
+ENGINE_ARRIVALS_SPEF = $(if $(wildcard $(ENGINE_ARRIVALS_RESULTS)/$(ENGINE_ARRIVALS_STAGE).spef),$(ENGINE_ARRIVALS_RESULTS)/$(ENGINE_ARRIVALS_STAGE).spef,estimate)
+.PHONY: engine-clock-arrivals
+engine-clock-arrivals:
+	for corner in SS TT FF; do \
+	    $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/clock_arrivals.tcl RUN_LOG_NAME_STEM=arrivals_$$corner \
+	        ARRIVALS_CORNER=$$corner ARRIVALS_ODB=$(ENGINE_ARRIVALS_RESULTS)/$(ENGINE_ARRIVALS_STAGE).odb \
+	        ARRIVALS_SPEF=$(ENGINE_ARRIVALS_SPEF) \
+	        ARRIVALS_OUT=$(ENGINE_WORK)/clock_arrivals_$(ENGINE_ARRIVALS_STAGE)_$$corner.txt || exit 1; \
+	    cat $(ENGINE_WORK)/clock_arrivals_$(ENGINE_ARRIVALS_STAGE)_$$corner.txt; \
 	done
 
 # Picture of the routed engine
