@@ -37,15 +37,20 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/4_1_cts.odb $(ENGINE_CTS_SCRIPTS)
 # -D results=$(ENGINE_ECO_RESULTS). Its second pass (eco-e12b) missed setup by 125.7 ps where the
 # routed engine met it, so the release, which sign-off, the top, the views and the own checks
 # use, stays the routed engine.
-ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/eco
+# A trial of the ECO can run in a flow variant of its own (ENGINE_ECO_VARIANT=...).
+ENGINE_ECO_VARIANT ?= eco
+ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/$(ENGINE_ECO_VARIANT)
 ENGINE_RELEASE = $(ENGINE_RESULTS)
 # Margins (ps) and rules of the ECO, read by flow/ofec_engine/eco.tcl: port registers further
-# than ECO_PORT_BAND from their mean move to a port register's net within ECO_PORT_REACH um;
-# leaves over ECO_CLOCK_SLEW at SS are sized or split; clock drivers closer than ECO_CLOCK_CLUSTER
-# um move beside a strap. The hold margin leaves room for the 4 to 6 ps by which flat timing
-# reads an engine's hold worse than its own sign-off.
+# than ECO_PORT_BAND from the mean of all registers move to a register's net under the same clock
+# gate within ECO_PORT_REACH um; a leaf whose registers lie over ECO_LEAF_BAND from that mean takes
+# its input from a clock net within ECO_LEAF_REACH um; leaves over ECO_CLOCK_SLEW at SS are sized
+# or split; clock drivers closer than ECO_CLOCK_CLUSTER um move beside a strap. The hold margin
+# leaves room for the 4 to 6 ps by which flat timing reads an engine's hold worse than its own
+# sign-off.
 ENGINE_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12 ECO_CLOCK_SLEW=45 \
-    ECO_PORT_BAND=35 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=2.0
+    ECO_PORT_BAND=35 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=2.0 \
+    ECO_LEAF_BAND=40 ECO_LEAF_REACH=60
 ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_global_route.tcl) $(addprefix flow/common/,clock_clone.tcl eco_nets.tcl)
 .PHONY: engine-eco
 engine-eco: engine-route
@@ -55,10 +60,10 @@ $(ENGINE_ECO_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_SC
 	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_RESULTS)/5_route_base.odb
 	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO_RESULTS)/5_route.sdc
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/1_2_yosys.v
-	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    $(ENGINE_ECO_MARGINS)
 $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/5_route.odb
-	$(ENGINE_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ECO_VARIANT) do-finish do-gds
 
 # Abstract views for the top, one session a corner
 ENGINE_ABSTRACT_SOURCE ?= 3_place

@@ -177,6 +177,27 @@ foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PI
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_args
 set violations [detailed_route_num_drvs]
+# eco-t7's routing ended with two spacing faults on M6 between one net and the engine's
+# obstruction edge. The nets that the router's report names lose their wires and are routed again,
+# at most twice; a fault that remains stops the stage.
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+    set file [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $file]]]
+    close $file
+    set nets {}
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        lappend nets [$net getName]
+    }
+    if {[llength $nets] == 0} break
+    file copy -force $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(REPORTS_DIR)/5_eco_drc_$round.rpt
+    puts "ECO routing: $violations violations, round $round routes again [join $nets {, }]"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_args
+    set violations [detailed_route_num_drvs]
+}
 if {$violations > 0} {
     error "ECO routing left $violations violations"
 }

@@ -203,6 +203,87 @@ dict for {name arrival} $port_arrivals {
     incr port_moves
 }
 
+# Late and early leaves
+# In e15 the eleven registers in_data[0] to in_data[10] hung on one leaf, clkbuf_leaf_37, 82 ps after
+# the register mean at SS, with no register within reach on a better net: the leaf sat 28 ps of wire
+# beyond a repeater that the tree finish had put 31 ps of wire from its driver. A leaf or split
+# buffer whose registers' mean lies over ECO_LEAF_BAND from the register mean takes its input from
+# the clock net under the same gate (or none) within ECO_LEAF_REACH um whose driver, with the
+# tree finish's wire delay to the leaf, brings its input nearest the arrival that it needs. A
+# buffer left without loads goes with its net.
+set leaf_moves 0
+set leaf_registers [dict create]
+foreach entry $registers {
+    lassign $entry pin net arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [clock_driver $net]
+    if {$driver eq ""} continue
+    if {![string match clkbuf_leaf_* [$driver getName]] && ![string match clock_split_* [$driver getName]]} continue
+    dict lappend leaf_registers [$driver getName] $arrival
+}
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    set driver_pin [get_pins -quiet [$driver getName]/Y]
+    if {$driver_pin eq "" && [string match ICG* [[$driver getMaster] getName]]} {
+        set driver_pin [get_pins -quiet [$driver getName]/GCLK]
+    }
+    if {$driver_pin eq ""} continue
+    set value [late_arrival $driver_pin]
+    if {$value eq "INF" || $value eq "-INF"} continue
+    lappend clock_nets [list $net $driver {*}[$driver getLocation] $value]
+}
+dict for {leaf_name values} $leaf_registers {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set offset [expr {$leaf_mean - $mean}]
+    if {abs($offset) <= $::env(ECO_LEAF_BAND)} continue
+    set leaf [$block findInst $leaf_name]
+    set input [$leaf findITerm A]
+    set input_net [$input getNet]
+    set output_net [[$leaf findITerm Y] getNet]
+    set input_arrival [late_arrival [get_pins $leaf_name/A]]
+    set needed [expr {$input_arrival - $offset}]
+    set gate [net_gate $input_net]
+    lassign [$leaf getLocation] x y
+    set best ""
+    set best_miss [expr {abs($offset)}]
+    foreach candidate $clock_nets {
+        lassign $candidate net driver driver_x driver_y driver_arrival
+        if {$net eq $input_net || $net eq $output_net || $driver eq $leaf} continue
+        set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+        if {$distance > $::env(ECO_LEAF_REACH)} continue
+        set miss [expr {abs($driver_arrival + $::clock_wire_delay * $distance - $needed)}]
+        if {$miss >= $best_miss - 20.0} continue
+        if {[net_gate $net] ne $gate} continue
+        set best $net
+        set best_miss $miss
+        set best_distance $distance
+    }
+    if {$best eq ""} {
+        puts [format "ECO: leaf %s, %d registers %+.1f ps from the mean, has no better input net within %s um" \
+            $leaf_name [llength $values] $offset $::env(ECO_LEAF_REACH)]
+        continue
+    }
+    $input disconnect
+    $input connect $best
+    puts [format "ECO: leaf %s, %d registers %+.1f ps from the mean, input from %s to %s (%.1f um, about %.1f ps from the arrival it needs)" \
+        $leaf_name [llength $values] $offset [$input_net getName] [$best getName] $best_distance $best_miss]
+    incr leaf_moves
+    set loads 0
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    set old_driver [clock_driver $input_net]
+    if {$loads == 0 && $old_driver ne "" && [string match BUF* [[$old_driver getMaster] getName]]} {
+        puts "ECO: [$old_driver getName] drives nothing now and is removed"
+        odb::dbInst_destroy $old_driver
+        odb::dbNet_destroy $input_net
+    }
+}
+
 # Clock leaves
 # Sign-off allows 60 ps at the registers' clock pins at TT. A leaf whose registers see over
 # ECO_CLOCK_SLEW at SS, rise or fall, gets the next larger buffer, or, at the largest, a clone
@@ -392,7 +473,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts "ECO edits: $added cells added, $resized resized, $moved moved, $port_moves port registers on other nets"
+puts "ECO edits: $added cells added, $resized resized, $moved moved, $port_moves port registers on other nets, $leaf_moves leaves on other nets"
 
 # Every signal wire is routed again from the kept global route, with the changed nets routed
 # anew. Detailed routing of the changed nets alone among reloaded wires stopped (zero-length
