@@ -44,13 +44,13 @@ ENGINE_RELEASE = $(ENGINE_RESULTS)
 # Margins (ps) and rules of the ECO, read by flow/ofec_engine/eco.tcl: port registers further
 # than ECO_PORT_BAND from the mean of all registers move to a register's net under the same clock
 # gate within ECO_PORT_REACH um; a leaf whose registers lie over ECO_LEAF_BAND from that mean takes
-# its input from a clock net within ECO_LEAF_REACH um; leaves over ECO_CLOCK_SLEW at SS are sized
-# or split; clock drivers closer than ECO_CLOCK_CLUSTER um move beside a strap. The hold margin
-# leaves room for the 4 to 6 ps by which flat timing reads an engine's hold worse than its own
-# sign-off.
+# its input from a clock net within ECO_LEAF_REACH um (0 turns that off; eco-e15b ran it at 40);
+# leaves over ECO_CLOCK_SLEW at SS are sized or split; clock drivers closer than ECO_CLOCK_CLUSTER
+# um move beside a strap. The hold margin leaves room for the 4 to 6 ps by which flat timing reads
+# an engine's hold worse than its own sign-off.
 ENGINE_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12 ECO_CLOCK_SLEW=45 \
     ECO_PORT_BAND=35 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=2.0 \
-    ECO_LEAF_BAND=40 ECO_LEAF_REACH=60
+    ECO_LEAF_BAND=0 ECO_LEAF_REACH=60
 ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_global_route.tcl) $(addprefix flow/common/,clock_clone.tcl eco_nets.tcl)
 .PHONY: engine-eco
 engine-eco: engine-route

@@ -236,6 +236,12 @@ foreach net [$block getNets] {
     if {$value eq "INF" || $value eq "-INF"} continue
     lappend clock_nets [list $net $driver {*}[$driver getLocation] $value]
 }
+# A band of 0 turns the step off. The trial eco-e15b moved 26 leaves, 11 of them onto the two
+# top nets of one gated tree, and its global route had not finished after 90 minutes, so the
+# flow leaves it off.
+if {$::env(ECO_LEAF_BAND) <= 0} {
+    set leaf_registers [dict create]
+}
 dict for {leaf_name values} $leaf_registers {
     set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set offset [expr {$leaf_mean - $mean}]
