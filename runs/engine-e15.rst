@@ -91,7 +91,51 @@ finish: bring the late port registers to the mean (a nearer or earlier
 leaf), which is also the FF hold miss, and size the clock pins' leaves. The
 top has not been laid out on ``e15``'s views yet: ``make engine-abstract
 ENGINE_ABSTRACT_SOURCE=6_final`` wrote them (SS, TT and FF, one run each),
-and the top's flow and ECO on them are the next runs. The register arrival
-spread of ``e15`` was not measured.
+and the top's flow and ECO on them are the next runs.
 
 The routed engine is ``runs/ofec_engine_routed_e15.png``.
+
+Rebuild and register arrivals
+=============================
+
+On a new machine the engine was built again from synthesis with the flow
+of commit ``0aaf9b4`` (``make engine-final``, 8 threads), whose engine
+steps are those of ``66abbeb``. It repeated ``e15``: the tree finish gave
+the same edits (38 repeaters, 11 split leaves, 18 early port registers
+delayed, register mean 428.0 ps on estimates) and global route the same
+hold repair (591 endpoints, 933 buffers). The sign-off figures above
+therefore stand for the rebuilt database, which was not signed off again.
+
+``make engine-clock-arrivals`` reads the registers' clock arrivals (banks
+apart) with the flow's SPEF of ``6_final`` and the platform's wire model
+(late at SS and TT, early at FF). Sign-off extracts on its own and took
+its SS mean as 406.6 ps, so the two differ by a few tens of ps in level;
+the spread is the figure that counts.
+
+======  ==========  ===============  ===========  ====================  ==================
+corner  mean (ps)   range (ps)       spread (ps)  within a 50 ps band   banks from mean
+======  ==========  ===============  ===========  ====================  ==================
+SS      437.5       395.5 to 540.3   144.8        3,921 of 5,555 (71%)  -44.6 to +20.9
+TT      327.9       291.2 to 420.3   129.1        4,359 of 5,555 (78%)  -26.0 to +27.5
+FF      230.4       201.4 to 307.1   105.8        4,624 of 5,555 (83%)  -13.6 to +32.5
+======  ==========  ===============  ===========  ====================  ==================
+
+The latest registers are the collars' compare registers (delayed on
+purpose, up to +102.8 ps at SS), collar 5's read registers on two split
+buffers (+90.6 ps) and the input registers ``in_data[0]`` to
+``in_data[10]`` on one leaf, ``clkbuf_leaf_37_core_clk_regs`` (+81.5 ps at
+SS, +74 ps at FF). That leaf stands 28 ps of wire beyond a repeater that
+the tree finish placed 31 ps of wire from its driver
+(``clkbuf_2_2__f_core_clk_regs``): a stage (35 ps) and about 60 ps of wire
+between that net's driver and the leaf; the earliest registers (-42 ps) are the Chase
+magnitude registers on ``clkbuf_leaf_24__28834_``.
+
+The placement estimate, which the tree finish works on, reads the tree far
+early: on ``4_cts`` the same report gives an SS mean of 327.5 ps and a
+spread of 103.3 ps (99% of the registers within the band), and the banks
+26.9 to 100.9 ps ahead of the mean. Routed, the mean moved 110 ps later,
+the spread grew by 41 ps and the banks' lead fell to between 44.6 ps ahead
+and 20.9 ps behind. The tree finish's choices (repeaters, leads, port
+delays) rest on that estimate, which is why its late leaves came out
+later still; judging them on global-route parasitics is the next step for
+the tree finish.

@@ -13,6 +13,8 @@ top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 (``route-t5``, ``flat-t5``), engine-e12.rst (``e12``), top-t6.rst
 (``route-t6``, ``flat-t6``), post-route-eco.rst (``eco-e12a``, ``eco-t6a``,
 ``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``), engine-e14.rst (``e14``), engine-e15.rst (``e15``),
+engine-eco-e15.rst (``eco-e15a``, ``eco-e15b``), top-t7.rst (``route-t7a``,
+``route-t7``, ``flat-t7``, ``eco-t7``),
 top-inserted.rst and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
@@ -68,6 +70,10 @@ e14       ofec_engine   global route  n/k     n/k     -78.5 (start)  0          
 e14       ofec_engine   GDS           -8.6    -8.6    -17.8 (FF)     0          0        48.8%, 6.69% hold buffers       (j)
 e15       ofec_engine   global route  -4.34   -4.34   -70.2 (start)  0          n/a      933 hold buffers at GRT         66abbeb
 e15       ofec_engine   GDS           +9.5    0       -14.7 (FF)     0          0        48.8%, 6.72% hold buffers       66abbeb
+eco-e15a  ofec_engine   GDS           -32.6   -34.6   -39.8 (FF)     0          0        VSS drop met, 17 slew pins      ec75010
+eco-e15b  ofec_engine   ECO           n/a     n/a     n/a            n/a        n/a      global route stopped at 90 min  5fe2d91
+route-t7  ofec_decoder  GDS           +36.6   0       +2.4 (scan)    0          1 short  10.46% hold buffers             (k)
+flat-t7   both          GDS           +14.2   0       -14.3 (FF)     n/a        n/a      skew 150.1 ps SS, 120.1 FF      (k)
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (i) ``eco-e12a`` and ``eco-t6a`` ran the ECO scripts of commit ``6ec07f3``
@@ -113,3 +119,9 @@ placement, with the tree step run again; its setup at global route was not
 kept. For ``e14`` and ``e15`` the hold column at global route gives the
 worst hold at the start of repair. ``e15`` is built from synthesis with the
 flow of ``66abbeb``; its sign-off read the routed database of the run.
+
+(k) ``route-t7`` was placed on views of ``e15``'s ``4_cts`` database
+(``route-t7a``) and its tree and routing were built again on the routed
+``e15``'s views, with the flow of ``0aaf9b4`` and 6 threads; its sign-off
+ran every check but drc. The DRC column gives sign-off's routing rules.
+``flat-t7`` reads ``route-t7`` and ``e15``.

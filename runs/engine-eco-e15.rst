@@ -1,0 +1,85 @@
+=====================================
+Engine ECO on e15: eco-e15a, eco-e15b
+=====================================
+
+Both trials take the routed ``e15`` (rebuilt, ``runs/engine-e15.rst``)
+through the engine's post-route ECO stage in a flow variant of its own, on
+8 threads, and neither replaces ``e15``.
+
+eco-e15a
+========
+
+ECO script of commit ``ec75010`` (``make engine-eco``, margins of
+``flow/flow.mk`` at that commit): port registers over 35 ps from the mean
+of all registers move to a register's clock net under the same gate within
+30 um, every changed net is estimated after the routed SPEF is read, and
+hold repair may not break setup. The step's closing report in the log was
+cut off after the database and the SPEF were written (the script was
+edited while it ran); the database, fill, reports and GDS are complete,
+and sign-off read them.
+
+ECO log (``5_4_eco.log``): 183 port registers against a register mean of
+437.5 ps at SS; 30 moved (``in_data[47]``, ``in_data[62]`` and 28
+``win_out_data`` registers), while ``in_data[0]`` to ``in_data[10]``, at
+517.6 to 520.1 ps on one leaf, found no better net within 30 um; 4 clock
+leaves split, 15 clock drivers moved beside straps; 284 slew faults, 36
+setup and 451 hold endpoints at the start of repair; 674 cells added
+(429 hold buffers), 90 resized. The flow's own reading went from -30.57 ps
+setup and -14.26 ps hold before the edits to -32.59 ps and -12.83 ps after
+them; detailed routing ended with 0 violations.
+
+Sign-off (``signoff run signoff/ofec_engine.toml -D
+results=build/flow-engine/results/asap7/ofec_engine/eco -j 4``, every
+check): ``SIGNOFF FAIL ofec_engine``: 24 checks pass (drc among them);
+``ir`` fails only because its pending row no longer matches a miss; open
+are slack, clocks, electrical and record.
+
+===============================  ==============================  ==============================
+check                            ``e15``                         ``eco-e15a``
+===============================  ==============================  ==============================
+setup, SS                        met (+9.5 ps)                   -32.6 ps, 2 endpoints
+                                                                 (``collars[11]`` read data to
+                                                                 its compare register)
+hold, FF                         -14.7 ps, 90 endpoints          -39.8 ps, 32 endpoints
+                                                                 (``win_in_data[4]`` to
+                                                                 ``in_data[4]``)
+hold, TT                         met                             -18.8 ps, 15 endpoints
+port registers over 50 ps        11 of 196, 80.6 ps at SS        11 of 196, 76.7 ps at SS
+                                                                 (``in_data[8]``)
+clock pins over 60 ps, TT        11, 99.8 ps                     13, 99.7 ps
+pins over 320 ps slew            6, 0.536 ns                     17, 0.643 ns (``_31220_/A``)
+static drop, VDD / VSS           met / 0.661%                    0.474% / 0.599%, both met
+drc                              pass                            pass
+===============================  ==============================  ==============================
+
+Register arrivals (``make engine-clock-arrivals`` on the variant): SS
+396.5 to 537.2 ps, spread 140.7 ps (``e15``: 144.8), 73% of the registers
+within a 50 ps band; FF spread 102.9 ps (``e15``: 105.8).
+
+What it shows: the drivers moved beside the straps bring the VSS drop under
+the limit, but the ECO does not reach the late leaf of ``in_data[0]`` to
+``in_data[10]``, and its repairs cost hold at FF on that path: the hold
+buffer ``hold6310`` on ``win_in_data[4]``, an HB4xp67 in ``e15``, is a
+BUFx4 SLVT cell after the ECO. The setup miss and the slew faults are new.
+The variant is worse than ``e15`` on slack, slew and clock slew.
+
+eco-e15b
+========
+
+ECO script of commit ``5fe2d91`` with leaf moves on (``ECO_LEAF_BAND=40``,
+``ECO_LEAF_REACH=60``): a leaf or split buffer whose registers' mean lies
+over 40 ps from the register mean takes its input from the clock net under
+the same gate whose driver, with 2 ps a micron of wire, comes nearest the
+arrival that it needs. It moved 26 leaves, among them
+``clkbuf_leaf_37_core_clk_regs`` (+81.5 ps) onto
+``clknet_1_0_0_core_clk_regs`` 47.6 um away, and 11 leaves of one gated
+tree onto its two top nets, and added 2,158 cells (``eco-e15a``: 674). Its
+incremental global route ran alone for 90 minutes without finishing and
+was stopped. The flow now leaves the step off (``ECO_LEAF_BAND=0``, commit
+``0657438``).
+
+What is next for the engine's clock: the late leaves come from the tree
+finish, which judges on placement estimates that read the routed tree
+110 ps early at SS (``runs/engine-e15.rst``). A leaf should be re-driven
+there, before routing, on global-route parasitics and without loading the
+top nets of a tree with many leaves.
