@@ -90,8 +90,12 @@ Setup meets at both corners and hold at SS, so every path between the
 levels meets there. At FF the report lists the 20 worst hold endpoints
 (of a total of -2,450.9 ps), and all are the engine's own, at the banks'
 write data inputs (``collars[9].collar.bank.macro/wd_in[47]``, -14.26 ps,
-in every engine); the other failing endpoints were not listed, so the
-paths between the levels at FF are not shown to meet.
+in every engine). The func session at FF was run again with the report
+widened to 3,000 endpoints a group (a local copy of the script, not
+committed): 438 endpoints fail, all inside the engines, 414 at the banks'
+write data, 12 at their write enables and 12 at ``step_control``'s stream
+age registers (-3.55 ps); none at the top's own registers. Their
+startpoints were not listed.
 The core clock's arrivals span 715 to 865 ps at SS in the engines and 726
 to 771 ps at the top's registers (``flat-t6b``: skew 361.2 ps at SS and
 235.4 ps at FF): the top now sits inside the engines' range, and the skew

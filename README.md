@@ -37,10 +37,9 @@ nearer: the top balances its strips to the insertion that the routed
 engine's views carry, its registers lie within the engines' range, and flat
 core-domain skew fell from 361.2 ps to 150.1 ps at SS and from 235.4 ps to
 120.1 ps at FF (`flat-t6b` to `flat-t7`). Setup meets in every mode
-at SS and FF and hold at SS; hold misses at FF by up to 14.3 ps, and the 20
-worst endpoints that the report lists are all the engine's own (its banks'
-write data). Whether a path between the levels is among the other failing
-endpoints at FF was not read. What remains of the skew is the
+at SS and FF and hold at SS; hold misses at FF by up to 14.3 ps at 438
+endpoints in func, all inside the engines (426 at the banks' inputs, where
+`e15`'s own sign-off also misses), none at the top's registers. What remains of the skew is the
 engine's register spread, 144.8 ps at SS against the plan's 50 ps
 (`make engine-clock-arrivals`): the collars' compare registers, collar 5's
 read registers on split buffers, and `in_data[0]` to `in_data[10]` on one
