@@ -139,6 +139,43 @@ verdict [expr {![llength $missing]}] parasitics/$tag [format "%s loaded drivers 
 
 # Setup and hold
 proc picoseconds {seconds} { return [expr {$seconds * 1e12}] }
+
+# Every failing endpoint, with its worst path's startpoint and the level of each end: the engine
+# instance that holds the pin, or top. The 20 worst endpoints alone could not tell a miss of an
+# engine's own from one between the levels (flat-t7: 438 endpoints at FF). The list goes to
+# CHECK_MODE_CORNER.failing, and the log gets the count for each pair of levels.
+proc pin_level {name} {
+    if {[regexp {^(u_engine_[0-9]+)/} $name -> engine]} { return $engine }
+    return top
+}
+proc list_failing {check side} {
+    global reports mode corner tag
+    set limit [setting FLAT_FAILING_LIMIT 1000000]
+    set paths [find_timing_paths -path_delay $side -group_path_count $limit -endpoint_path_count 1 \
+        -slack_max 0 -unique_paths_to_endpoint]
+    set file $reports/${check}_${mode}_$corner.failing
+    set out [open $file w]
+    puts $out "# slack_ps\tstart_level\tstartpoint\tend_level\tendpoint"
+    set pairs [dict create]
+    set seen [dict create]
+    foreach path $paths {
+        set end [get_full_name [get_property $path endpoint]]
+        if {[dict exists $seen $end]} continue
+        dict set seen $end 1
+        set start [get_full_name [get_property $path startpoint]]
+        set slack [picoseconds [$path slack]]
+        set pair "[pin_level $start] -> [pin_level $end]"
+        dict incr pairs [expr {[pin_level $start] eq [pin_level $end] ? "within [pin_level $end]" : $pair}]
+        puts $out [format "%.2f\t%s\t%s\t%s\t%s" $slack [pin_level $start] $start [pin_level $end] $end]
+    }
+    close $out
+    if {[dict size $seen] >= $limit} {
+        verdict 0 $check/$tag/list "the failing endpoints reach FLAT_FAILING_LIMIT ($limit), so the list in $file is cut"
+    }
+    set counts {}
+    dict for {pair count} $pairs { lappend counts "$pair $count" }
+    puts "INFO $check/$tag failing endpoints: [dict size $seen] ([join $counts {, }]), listed in $file"
+}
 set figures {}
 foreach {check side} {setup max hold min} {
     set worst [sta::worst_slack_cmd $side]
@@ -155,6 +192,7 @@ foreach {check side} {setup max hold min} {
     verdict [expr {$worst >= 0}] $check/$tag [format "WNS %+.1f ps, TNS %.1f ps" $worst $total]
     report_checks -path_delay $side -group_path_count 20 -format end > $reports/${check}_${mode}_$corner.end
     report_checks -path_delay $side -fields {slew capacitance fanout} -digits 1 > $reports/${check}_${mode}_$corner.path
+    if {$worst < 0} { list_failing $check $side }
 }
 
 # Skew across the core domain

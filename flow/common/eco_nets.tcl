@@ -41,10 +41,11 @@ proc changed_nets {block masters locations net_pins} {
 # so kept 13.9 fF on u_framing_status.core_hold[7]/QN after a slew buffer had taken its far load,
 # timed the scan hold path to u_framing.error_count[4]/SI at +30.5 ps, and sign-off found -1.9 ps
 # once it was routed again. Every changed net is estimated from placement after the read.
+# SPEF is one file for both corners, or a list of the slow corner's and the fast corner's.
 proc read_edited_parasitics {spef changed} {
     estimate_parasitics -placement
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    read_spef -corner slow [lindex $spef 0]
+    read_spef -corner fast [lindex $spef end]
     foreach net $changed {
         est::estimate_parasitic_net [get_nets [$net getName]]
     }

@@ -5,8 +5,6 @@ load_design 5_route_base.odb 5_route.sdc
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-source $::env(OFEC_ROOT)/constraints/ofec_decoder.sdc
-set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 
 # Parasitics of the routed wires
@@ -16,6 +14,11 @@ set spef $::env(RESULTS_DIR)/5_route_base.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+# The SDC's port budgets count from the registers' mean clock arrival, which it measures as it is
+# read, so it follows the routed parasitics. Read before them, eco-t7's first reading of hold was
+# -35.8 ps where sign-off read +2.4 ps, and its repair added 117 hold buffers.
+source $::env(OFEC_ROOT)/constraints/ofec_decoder.sdc
+set_propagated_clock [all_clocks]
 
 puts "ECO start"
 report_worst_slack -max

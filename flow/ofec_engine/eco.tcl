@@ -8,17 +8,40 @@ source $::env(OFEC_FLOW)/ofec_engine/clock_tree.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
-source $::env(OFEC_ROOT)/constraints/ofec_engine.sdc
-set_propagated_clock [all_clocks]
+# With ECO_SPEF_DIR, the ECO times the database as sign-off does: the functional mode of the SDC
+# and sign-off's own parasitics of the same layout, SS.spef at the slow corner and FF.spef at the
+# fast one. On its own extraction and the flow's mode (scan_en free), eco-e15a read e15 at -30.6 ps
+# of setup where sign-off read +9.5 ps. Every mode of e15's sign-off had the same hold misses.
+set signoff_spef [expr {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""}]
+if {$signoff_spef} {
+    set ::env(SIGNOFF_MODE) func
+}
 set_thread_count $::env(NUM_CORES)
 
 # Parasitics of the routed wires, at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_base.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+if {$signoff_spef} {
+    foreach corner {SS FF} {
+        if {![file readable $::env(ECO_SPEF_DIR)/$corner.spef]} {
+            error "no sign-off parasitics $::env(ECO_SPEF_DIR)/$corner.spef"
+        }
+    }
+    set spef_slow $::env(ECO_SPEF_DIR)/SS.spef
+    set spef_fast $::env(ECO_SPEF_DIR)/FF.spef
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef_slow $::env(RESULTS_DIR)/5_route_base.spef
+    write_spef $spef_slow
+    set spef_fast $spef_slow
+}
+set spef [list $spef_slow $spef_fast]
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
+# The SDC's port budgets count from the registers' mean clock arrival, which it measures as it is
+# read: the routed parasitics must be in place by then. Read before them, eco-e15a's budgets
+# followed the flow's estimates, and its first reading was 40 ps of setup below sign-off's.
+source $::env(OFEC_ROOT)/constraints/ofec_engine.sdc
+set_propagated_clock [all_clocks]
 
 puts "ECO start"
 report_worst_slack -max
@@ -31,7 +54,7 @@ report_check_types -max_slew -max_capacitance -violators
 # scan_en free, so that shift paths get hold repair, and times the scan inputs at the core clock;
 # here their setup gets the shift period, and their hold stays at the same edge.
 set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_inputs] > 0} {
+if {!$signoff_spef && [llength $scan_inputs] > 0} {
     set_multicycle_path -setup 10 -to $scan_inputs
     set_multicycle_path -hold 9 -to $scan_inputs
 }
@@ -172,6 +195,7 @@ set mean [expr {$register_sum / [llength $registers]}]
 puts [format "ECO: %d port registers, %d registers, register mean clock arrival %.1f ps at SS" $count \
     [llength $registers] $mean]
 set port_moves 0
+set port_leaves [dict create]
 dict for {name arrival} $port_arrivals {
     if {abs($arrival - $mean) <= $::env(ECO_PORT_BAND)} continue
     set pin [dict get $port_pins $name]
@@ -193,6 +217,8 @@ dict for {name arrival} $port_arrivals {
     }
     if {$best eq ""} {
         puts [format "ECO: port register %s at %.1f ps has no better net within %s um" $name $arrival $::env(ECO_PORT_REACH)]
+        set port_driver [clock_driver $own_net]
+        if {$port_driver ne ""} { dict set port_leaves [$port_driver getName] 1 }
         continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -239,13 +265,18 @@ foreach net [$block getNets] {
 # A band of 0 turns the step off. The trial eco-e15b moved 26 leaves, 11 of them onto the two
 # top nets of one gated tree, and its global route had not finished after 90 minutes, so the
 # flow leaves it off.
-if {$::env(ECO_LEAF_BAND) <= 0} {
+# With ECO_PORT_LEAVES=1 and the band at 0, only the leaves of port registers that found no better
+# net above are moved (e15: clkbuf_leaf_37 with in_data[0] to in_data[10]).
+set port_leaves_only [expr {$::env(ECO_LEAF_BAND) <= 0 && [info exists ::env(ECO_PORT_LEAVES)] && $::env(ECO_PORT_LEAVES)}]
+if {$port_leaves_only} {
+    set leaf_registers [dict filter $leaf_registers script {name values} { dict exists $port_leaves $name }]
+} elseif {$::env(ECO_LEAF_BAND) <= 0} {
     set leaf_registers [dict create]
 }
 dict for {leaf_name values} $leaf_registers {
     set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set offset [expr {$leaf_mean - $mean}]
-    if {abs($offset) <= $::env(ECO_LEAF_BAND)} continue
+    if {!$port_leaves_only && abs($offset) <= $::env(ECO_LEAF_BAND)} continue
     set leaf [$block findInst $leaf_name]
     set input [$leaf findITerm A]
     set input_net [$input getNet]
@@ -259,6 +290,9 @@ dict for {leaf_name values} $leaf_registers {
     foreach candidate $clock_nets {
         lassign $candidate net driver driver_x driver_y driver_arrival
         if {$net eq $input_net || $net eq $output_net || $driver eq $leaf} continue
+        # The trunk's nets (non-default rules) keep their loads: eco-e15b hung 11 leaves on the two
+        # top nets of one gated tree.
+        if {$port_leaves_only && [$net getNonDefaultRule] ne "NULL"} continue
         set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
         if {$distance > $::env(ECO_LEAF_REACH)} continue
         set miss [expr {abs($driver_arrival + $::clock_wire_delay * $distance - $needed)}]
@@ -485,7 +519,13 @@ puts "ECO edits: $added cells added, $resized resized, $moved moved, $port_moves
 # anew. Detailed routing of the changed nets alone among reloaded wires stopped (zero-length
 # segments, then a crash in its connectivity check), and a new global route of every net (the ECO
 # of route-e9) laid wires that the repair had not judged.
-foreach net [$block getNets] {
+# With ECO_ROUTE=changed, only the nets that the edits changed lose their wires, and every other
+# wire stays as sign-off read it ('signoff help closing': 40 hold buffers so routed clean in 15
+# minutes on a routed block).
+set route_all [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "changed"}]
+set rerouted [expr {$route_all ? [$block getNets] : [changed_nets $block $masters $locations $net_pins]}]
+puts "ECO routing: [llength $rerouted] nets lose their wires"
+foreach net $rerouted {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
