@@ -13,12 +13,14 @@ What is still missing is listed under `Open items`_ at the end.
 Every measured figure below names its run. The top is run ``route-t5``,
 which was built from an empty build folder on the engine of run ``e11``.
 
-The release pair has since moved on: the engine of run ``e12`` and the top of
-run ``eco-t6b`` (the top of ``route-t6`` through its post-route ECO stage, on
-``e12``'s views), which ``make views`` now writes. The pins, the outline, the
-bump array and the chains are the same in both pairs. The figures below that
-name ``route-t5`` or ``e11`` have not yet been measured again on the release
-pair; its sign-off figures are in the README and in ``runs/``.
+The release pair has since moved on: the engine of run ``e15`` and the top of
+run ``eco-t8`` (the top of ``route-t8`` through its post-route ECO stage, on
+``e15``'s views), which ``make views`` now writes. The pins, the outline, the
+bump array and the chains are the same in all these pairs. The clock
+insertion, the top's IR drop and the core-domain skew below were measured
+again on the release pair; the figures that still name ``route-t5`` or
+``e11`` were not, and the release pair's sign-off figures are in the README
+and in ``runs/``.
 
 Placement
 =========
@@ -178,8 +180,8 @@ measured from these bumps, so the bumps must sit directly over it.
 =============================  ==================  ========================  ============
 level                          share of the limit  measured, VDD / VSS       run
 =============================  ==================  ========================  ============
-inside an engine               0.6%                0.519% / 0.589%           ``e11``
-top, bumps to engine pins      1.8%                2.95% / 2.23% (missed)    ``route-t5``
+inside an engine               0.6%                met / 0.661% (missed)     ``e15``
+top, bumps to engine pins      1.8%                0.487% / 0.426%           ``eco-t8``
 block                          2.4%
 =============================  ==================  ========================  ============
 
@@ -201,31 +203,33 @@ insertion delay that the chip's tree must balance against.
 The insertion delays below are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin in the block's Liberty at SS
 and FF, for the rising edge. ``write_timing_model`` wrote them from the
-routed database of run ``route-t5``, with the clocks propagated from zero
-source latency.
+routed database of run ``eco-t8`` (``make views``), with the clocks
+propagated from zero source latency. For ``tck`` the range spans both of
+its rising-edge arcs.
 
 ==========  ========================  ===============  ===============  ===============
 clock       period                    setup            SS insertion     FF insertion
                                       uncertainty      min to max (ps)  min to max (ps)
 ==========  ========================  ===============  ===============  ===============
-core_clk    1.0 ns in func and bist,  30 ps, 300 ps    354.1 to 376.7   239.0 to 255.1
+core_clk    1.0 ns in func and bist,  30 ps, 300 ps    362.7 to 385.5   245.8 to 262.1
             10 ns in the scan modes   in scan
-ring_clk    10 ns                     300 ps           249.3 to 371.9   176.6 to 284.2
-tck         40 ns                     1.2 ns           122.7 to 148.8   77.8 to 87.6
+ring_clk    10 ns                     300 ps           223.0 to 473.7   163.7 to 347.7
+tck         40 ns                     1.2 ns           122.5 to 164.3   77.7 to 92.1
 ==========  ========================  ===============  ===============  ===============
 
 Hold uncertainty is 10 ps on every clock. The Liberty files also give the
 falling edge, and for ``tck`` the arcs through the inverted branch that
-clocks its falling-edge registers. One of these figures stands apart: the
-falling-edge maximum of ``core_clk`` at SS reads 1,025.8 ps, against
-317.3 ps at TT and 271.7 ps at FF. We have not traced it yet. The block's
+clocks its falling-edge registers. In ``route-t5``'s Liberty one figure
+stood apart, the falling-edge maximum of ``core_clk`` at SS (1,025.8 ps);
+in ``eco-t8``'s it reads 407.1 ps. The block's
 core-domain registers take data on the rising edge, and only the lockup
 latches on the scan chains open on the falling edge.
 
 Note that these figures come from the top's timing model, which times the
-six engines by their views. Flat timing of both levels (run ``flat-t5``)
-puts 415.1 ps at SS and 288.4 ps at FF between the earliest and the latest
-sink of the whole core domain, against the specification's 100 ps.
+six engines by their views. Flat timing of both levels (run ``flat-t8``)
+puts 150.2 ps at SS and 120.0 ps at FF between the earliest and the latest
+sink of the whole core domain, against the specification's 100 ps
+(``flat-t5``: 415.1 ps and 288.4 ps); the spread is the engine's own.
 
 Resets
 ======
@@ -489,8 +493,8 @@ lists its flops and latches from ``scan_in`` to ``scan_out`` with their clock
 edge, polarity, cell and instance. The DEF gives the same order, without the
 edges and polarities. ``make scan-definitions-check`` shifts a pattern
 through the final netlists of both levels and compares every chain with the
-definitions. On ``route-t5`` and ``e11`` it found no difference, and all 16
-chains shifted the pattern exactly.
+definitions. On ``route-t5`` and ``e11``, and again on ``eco-t8`` and ``e15``,
+it found no difference, and all 16 chains shifted the pattern exactly.
 
 Memory BIST procedure
 ---------------------
@@ -538,7 +542,10 @@ starts one. The status keeps its value after the request is cleared and
 until the next pass starts. Polling in step 6 may start right after step 3
 instead of waiting, since the status reads busy and nothing else while the
 pass runs. The hand-off bench polls that way, and on the final netlists of
-runs ``route-t5`` and ``e11`` it read done 17.0 us after it set the request.
+runs ``route-t5`` and ``e11``, and again of ``eco-t8`` and ``e15``, it read
+done 17.0 us after it set the request; on ``eco-t8`` and ``e15`` the clean
+banks passed and all eight stuck cells were reported at their engine, bank
+and row.
 
 Duration
 ~~~~~~~~
@@ -645,7 +652,7 @@ routed databases that sign-off judges into ``build/views``, and then checks
 that none is missing or empty, that every SDC stands alone and that the
 block GDS holds the engine's layout. On ``route-t5`` and ``e11`` it wrote 28
 files, and the block GDS places the engine six times with its 450,488
-shapes. The scan chain definitions come from ``make scan-definitions`` (see
+shapes; on ``eco-t8`` and ``e15``, 28 files and 462,509 shapes. The scan chain definitions come from ``make scan-definitions`` (see
 `Scan`_), and the BIST simulation of the final netlists from ``make
 bist-handoff`` (see `Final-netlist simulation`_).
 
@@ -673,83 +680,51 @@ the run records hold the detail.
      - the project's own, not the G.709.6 interleave
      - interoperable line format
      - *Design review*, S1
-   * - engine setup at SS
-     - -33.9 ps on one clock-gate enable
+   * - engine hold at FF
+     - -14.7 ps at 90 endpoints: the late port register ``in_data[4]`` and the banks' write data
      - 0
-     - ``e11``
+     - ``e15``
    * - engine port registers from the mean clock arrival
-     - 11 registers, up to 70.3 ps
+     - 11 of 196 registers, up to 80.6 ps (``in_data[0]`` to ``in_data[10]`` on one leaf)
      - 50 ps
-     - ``e11``
+     - ``e15``
    * - engine clock slew at TT
-     - 27 pins, worst 277 ps at collar 8's BIST compare register
+     - 11 pins, worst 99.8 ps at collar 5's read registers
      - 60 ps
-     - ``e11``
-   * - engine data slew at SS
-     - 20 pins, worst 344 ps
+     - ``e15``
+   * - engine data slew
+     - 6 pins, worst 536 ps at SS
      - 320 ps
-     - ``e11``
-   * - engine hold buffers
-     - 9.17% of cell area
-     - under 8%
-     - ``e11``
-   * - top setup at SS, func and bist
-     - -2.6 ps on the BIST start output into engine 4
+     - ``e15``
+   * - engine static IR drop, VSS
+     - 0.661%
+     - 0.6%
+     - ``e15``
+   * - flat hold at FF, every mode
+     - -14.3 ps at 438 endpoints, all within the engines (73 in each, the engine's own misses); none between the levels
      - 0
-     - ``route-t5``
-   * - top hold at FF, scan modes
-     - -0.8 ps from ``scan_in[8]``
-     - 0
-     - ``route-t5``
-   * - top clock slew at TT
-     - 27 pins of the strips, worst 86.6 ps
-     - 60 ps
-     - ``route-t5``
-   * - top data slew at SS
-     - 3 pins, worst 360 ps
-     - 320 ps
-     - ``route-t5``
-   * - top static IR drop, VDD / VSS
-     - 2.95% at engine 3's supply pins / 2.23% at engine 2's
-     - 1.8%
-     - ``route-t5``
-   * - RTL and equivalence comparison of the top
-     - engine 0's 16 ``scan_in`` pins, which the sign-off command cannot list
-       as inserted
-     - no difference
-     - ``route-t5``
-   * - flat setup at SS, func
-     - -91.0 ps from the top's BIST start register into engine 4
-     - 0
-     - ``flat-t5``
-   * - flat hold, func
-     - -71.8 ps at SS and -58.3 ps at FF at the demapper inputs
-     - 0
-     - ``flat-t5``
-   * - flat hold at SS, scan modes
-     - -99.3 ps at the first flop after ``scan_in[8]``
-     - 0
-     - ``flat-t5``
+     - ``flat-t8``
    * - skew across the core domain
-     - 415.1 ps at SS, 288.4 ps at FF
+     - 150.2 ps at SS, 120.0 ps at FF (the engine's register spread)
      - 100 ps
-     - ``flat-t5``
+     - ``flat-t8``
    * - scan wiring of the block
-     - 5.64% of the routed length
+     - 6.13% of the routed length (the engine's own 5.40%)
      - under 5%
-     - ``route-t5``
+     - ``eco-t8``
    * - top hold buffers
-     - 13.70% of the top's own cell area
+     - 11.79% of the top's own cell area
      - under 8%
-     - ``route-t5``
+     - ``eco-t8``
    * - surviving mutants
      - six, three at each level (the limit is met)
      - 26 of 30 and 14 of 20 control mutants caught
      - ``make mutants``
 
-Two of these matter most at the chip level. The top's own sign-off, which
-times the engines by their views as the block's Liberty does, meets hold at
-the demapper inputs, so only flat timing shows the miss there. The top's IR
-drop already exceeds its share, so the chip has no margin to take from the
-block's budget. DRC of the top ran on 437 of the die's 2,184 windows
-(``route-t5``), and that of the engine on 67 of 333 (``e11``).
+The top's own sign-off on the release pair (``eco-t8``) meets every check
+but the engine's: setup and hold in every mode, clock slew, slew, routing,
+drc, lvs and its IR drop. What is left lies inside the engine, and only the
+engine's own sign-off and flat timing show it; the block's Liberty, which
+times the engines by their views, does not. DRC of the top ran on 437 of
+the die's 2,184 windows (``eco-t8``), and that of the engine on 67 of 333
+(``e15``).

@@ -83,3 +83,41 @@ finish, which judges on placement estimates that read the routed tree
 110 ps early at SS (``runs/engine-e15.rst``). A leaf should be re-driven
 there, before routing, on global-route parasitics and without loading the
 top nets of a tree with many leaves.
+
+eco-e15c
+========
+
+ECO script of commit ``7a223a9`` and the DRT-1231 rounds of the commit that
+records this run, on ``e15``'s routed database (variant ``eco3``), with
+``ECO_SPEF_DIR`` at sign-off's own parasitics of ``e15``
+(``signoff run ... --only parasitics``, the same SPEF as the full run),
+``ECO_ROUTE=changed``, ``ECO_PORT_LEAVES=1``, a hold margin of 8 ps and a
+clock slew target of 40 ps at SS.
+
+Two findings came before it:
+
+- Read as the flow reads it, the SDC measured the registers' mean clock
+  arrival before any parasitics were loaded, so the port budgets were off:
+  a first trial with the old order read -30.57 ps of setup on
+  ``in_data[31]`` (sign-off: +9.5 ps) and was stopped. With the SDC read
+  after the parasitics the ECO's first reading is +9.51 ps setup and
+  -15.05 ps hold, as sign-off's (+9.5, -14.7).
+- Routing only the changed nets among the kept wires stopped with DRT-1231
+  (a pin without an access point) on a scan input that the edits did not
+  touch, ``chase.magnitudes.magnitude[96]/SI``, after about 50 minutes on 4
+  threads, without a database.
+
+ECO log (``5_4_eco.log``, 6 threads): 30 port registers moved onto earlier
+nets; ``in_data[0]`` to ``in_data[10]`` found none within 30 um, so their
+leaf ``clkbuf_leaf_37_core_clk_regs`` (+81.5 ps) took its input from
+``clknet_1_0_0_core_clk_regs`` 47.6 um away and its repeater
+``clock_repeater_106188`` went; 5 clock leaves split; 15 clock drivers moved
+beside straps; 280 slew faults (236 buffers, 48 resized); 12 setup
+endpoints (27 Vt swaps); 226 hold endpoints after the clock edits, worst
+-43.5 ps at ``collars[5].collar.read_data[5]`` SI, of which repair left
+-2.19 ps at ``bist_request`` (RSZ-0064); in all 445 cells added, 75
+resized, 15 moved; 1,103 nets lost their wires. Detailed routing stopped
+with DRT-1231 three times, each on another pin of an untouched scan flop
+(``magnitude[96]/SI``, ``collars[0].collar.access_data[11]/SI``,
+``collars[4].collar.read_data[57]/SE``); each time the pin's net lost its
+wire and routing started again, about 25 minutes a round.

@@ -531,9 +531,38 @@ foreach net $rerouted {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the edits did not
+# touch (eco-e15c: chase.magnitudes.magnitude[96]/SI, 40 minutes in). The nets of the pins that the
+# log names lose their wires too, and routing starts again, three times at most.
+proc eco_detailed_route {block} {
+    for {set round 0} {$round < 4} {incr round} {
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+            return
+        }
+        if {$round == 3 || ![string match *DRT-1231* $message]} { error $message }
+        set log [open $::env(LOG_DIR)/5_4_eco.log]
+        set pins {}
+        foreach line [split [read $log] "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} { lappend pins $pin }
+        }
+        close $log
+        set nets 0
+        foreach pin [lsort -unique $pins] {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose instance is not in the database" }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr nets
+            }
+        }
+        puts "ECO routing: DRT-1231 on [llength [lsort -unique $pins]] pins; $nets of their nets lose their wires, routing again"
+    }
+}
+eco_detailed_route $block
 if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    eco_detailed_route $block
 }
 check_antennas
 set violations [detailed_route_num_drvs]

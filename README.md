@@ -10,62 +10,47 @@ component codeword every 8 cycles with a Chase decoder. The top
 (`ofec_decoder`) adds framing, a configuration ring, an IEEE 1149.1 TAP and
 memory BIST for the 72 banks.
 
-<img src="runs/ofec_decoder_routed_t7.png" width="240" alt="routed top level: six engines stacked in a column under a 50 um bump array">
+<img src="runs/ofec_decoder_routed_t8.png" width="240" alt="routed top level: six engines stacked in a column under a 50 um bump array">
 
-The picture is the routed top of run `route-t7`: six engines stacked from the
+The picture is the routed top of run `eco-t8`: six engines stacked from the
 bottom, the top's logic in the bottom strip, the left margin and the top
 strip, the core clock trunk (orange) and the bump array with VDD (red) and
 VSS (blue) alternating.
 
 ## Status
 
-Both levels are routed to GDS by make from committed files, and every check
-has run on their layouts; nothing is signed off. The latest pair is the
-engine of run `e15` (`runs/engine-e15.rst`, the engine flow of `66abbeb`)
-and the top of run `route-t7` (`runs/top-t7.rst`, the top's flow of
-`0aaf9b4` on `e15`'s routed views), read by sign-off on each level and by
-flat timing (`flat-t7`). `route-t7` is the top before its post-route ECO
-stage: that stage, the top's last, did not give a result for it (below), so
-its sign-off was run on the routed top with `-D results=`. The figures of
-each run name it, and `runs/runs.rst` lists them with their commits. The
-views, the scan chain definitions and the BIST hand-off were last built on
-the earlier pair `e12` and `eco-t6b`, whose databases are not kept, and are
-not yet rebuilt on the new one.
+Nothing is signed off. Both levels are routed to GDS by make from committed
+files, and every check has run on their layouts. The current pair is the
+engine of run `e15` (`runs/engine-e15.rst`, engine flow of `66abbeb`) and
+the top of run `eco-t8` (`runs/top-t8.rst`: `route-t8` and its post-route
+ECO, flow of `7a223a9` and `c15f877`, on `e15`'s routed views), read by
+sign-off on each level and by flat timing (`flat-t8`). Figures name their
+run, and `runs/runs.rst` lists the runs with their commits.
 
-The first closure class, the core clock across the hierarchy, is much
-nearer: the top balances its strips to the insertion that the routed
-engine's views carry, its registers lie within the engines' range, and flat
-core-domain skew fell from 361.2 ps to 150.1 ps at SS and from 235.4 ps to
-120.1 ps at FF (`flat-t6b` to `flat-t7`). Setup meets in every mode
-at SS and FF and hold at SS; hold misses at FF by up to 14.3 ps at 438
-endpoints in func, all inside the engines (426 at the banks' inputs, where
-`e15`'s own sign-off also misses), none at the top's registers. What remains of the skew is the
-engine's register spread, 144.8 ps at SS against the plan's 50 ps
-(`make engine-clock-arrivals`): the collars' compare registers, collar 5's
-read registers on split buffers, and `in_data[0]` to `in_data[10]` on one
-leaf that hangs a repeater stage and about 60 ps of wire below its net.
-The engine's tree finish judges its edits on placement estimates, which
-read the routed tree 110 ps early at SS; that is the next work on the
-engine's clock.
+The top passes every check of its sign-off but `levels`, which waits for the
+engine's own sign-off, and `record`, which is written once a level passes:
+setup +31.2 ps at SS and hold +7.4 ps at FF in every mode, no clock pin over
+60 ps at TT (worst 47.8 ps), no slew over 320 ps, the routing rules, drc,
+lvs, IR drop (0.487%), equiv, rtl, gatesim, mutants and coverage. Two fixes
+brought it there from `route-t7`: M7 is kept off the engines' M6
+obstruction edges, where the router had left one short, and both ECO stages
+read the SDC after the routed parasitics, since its port budgets count from
+the registers' mean clock arrival as it is read (the ECO had read hold
+38 ps worse than sign-off).
 
-`route-t7` meets setup (+36.6 ps) and hold (+2.4 ps) in every mode on the
-views, the top's IR drop (0.41% / 0.39%), lvs, equiv, rtl, gatesim, power
-and the rest, and misses clock slew on 14 pins (76.2 ps at TT), slew on 2
-pins (0.38 ns) and the routing rules on one net (`net4402`), which drops
-from M7 to M6 at engine 0's left edge into the obstruction that the
-floorplan draws over the engines; the flow's router reported nothing there,
-and sign-off finds a short. Its drc was not run. The top's ECO stage on it
-(`eco-t7`) kept routing faults on that same net, also when routing it again,
-and was stopped without a database.
-
-`e15` meets setup (+9.5 ps), hold at SS and TT, the VDD drop and drc, and
-misses hold at FF by 14.7 ps on the late port register `in_data[4]`, port
-skew on 11 of 196 registers (80.6 ps), 11 clock pins up to 99.8 ps, 6 pins
-up to 0.536 ns of slew and the VSS drop (0.661%). The engine's post-route
-ECO does not help yet (`runs/engine-eco-e15.rst`): `eco-e15a` met the VSS
-drop but missed setup by 32.6 ps and hold at FF by 39.8 ps, and the trial
-that also moved late leaves (`eco-e15b`) did not finish global routing. The
-routed `e15` stays the engine.
+`e15` misses four sign-off checks: hold at FF by 14.7 ps (90 endpoints: the
+late port register `in_data[4]` and the banks' write data), port skew on 11
+of 196 registers (`in_data[0]` to `in_data[10]` on one late leaf, 80.6 ps),
+clock slew on 11 pins (99.8 ps at TT), slew on 6 pins (536 ps) and the VSS
+drop (0.661% against 0.6%). The engine's post-route ECO now times the
+database as sign-off does (`ECO_SPEF_DIR`: its first reading equals
+sign-off's, +9.5 ps setup and -15.1 ps hold), moves the late leaf onto an
+earlier net and routes only the nets it changes; its run `eco-e15c` is
+recorded in `runs/engine-eco-e15.rst`. Flat timing meets setup in every
+mode at SS and FF and hold at SS; at FF it misses hold by 14.3 ps at 438
+endpoints, all within the engines (73 in each, e15's own), none between the
+levels. Flat core-domain skew is 150.2 ps at SS and 120.0 ps at FF, the
+engine's own register spread (144.8 ps at SS).
 
 The RTL is frozen at commit `76b76af`: commits `9dd34b5` and `5fa25da`
 changed it since, each with its reason from the top's gate-level runs.
@@ -79,28 +64,29 @@ changed it since, each with its reason from the top's gate-level runs.
 | line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% / 99.3%, 99.6% | `signoff --only coverage` |
 | pipeline cells, estimate about 157,000 | (plan) | synthesis: 6 x 32,327 engine cells and 2,391 of the top's own, 196,353; after layout: 6 x 39,734 and 5,897, 244,301 | `e11`, `route-t6` |
 | engine outline | at most 29,750 um2 | 361.8 x 81.0 um, 29,306 um2 | `e15` |
-| block outline | at most 217,000 um2 | 384.048 x 557.28 um, 214,022 um2 | `route-t7` |
+| block outline | at most 217,000 um2 | 384.048 x 557.28 um, 214,022 um2 | `eco-t8` |
 | engine setup slack, SS with OCV | 0 | met, +9.5 ps (sign-off) | `e15` |
-| engine hold slack, every corner | 0 | met at SS and TT, -14.7 ps at FF (sign-off; `e12`: -41.0 ps) | `e15` |
+| engine hold slack, every corner | 0 | met at SS and TT, -14.7 ps at FF, 90 endpoints (sign-off; `e12`: -41.0 ps) | `e15` |
 | engine port registers from the mean | 50 ps | 11 of 196 over, 80.6 ps (`in_data[8]`; `e12`: 1, 123.6 ps) | `e15` |
-| top setup / hold slack, own paths | 0 | setup +36.6 ps at SS, hold +2.4 ps at FF, every mode (sign-off on the views; `eco-t6b`: hold -1.9 ps) | `route-t7` |
-| every mode at SS and FF, flat timing | 0 | setup met (+14.2 ps); hold met at SS (+21.1 ps), -14.3 ps at FF, the 20 worst endpoints at the banks' write data inside the engines (`flat-t6b`: setup -1.2 ps) | `flat-t7` |
-| skew over the core domain, flat | 100 ps | 150.1 ps at SS, 120.1 ps at FF (the engine's own register spread; `flat-t6b`: 361.2 / 235.4) | `flat-t7` |
+| top setup / hold slack, own paths | 0 | setup +31.2 ps at SS, hold +7.4 ps at FF, every mode (sign-off on the views; `route-t7`: +36.6 / +2.4 ps) | `eco-t8` |
+| every mode at SS and FF, flat timing | 0 | setup met (+14.2 ps); hold met at SS (+23.2 ps), -14.3 ps at FF at 438 endpoints, all within the engines (73 in each), none between the levels | `flat-t8` |
+| skew over the core domain, flat | 100 ps | 150.2 ps at SS, 120.0 ps at FF (the engine's own register spread; `flat-t6b`: 361.2 / 235.4) | `flat-t8` |
 | engine register arrivals, SS | 50 ps spread (plan) | 395.5 to 540.3 ps, 144.8 ps (71% of the registers within a 50 ps band; `e12`: 358 to 558 ps) | `e15` |
-| clock pins over 60 ps at TT, engine / top | none | 11 (99.8 ps) / 14 (76.2 ps) | `e15`, `route-t7` |
-| slew over 320 ps at SS, engine / top | none | 6 pins (536 ps) / 2 pins (382 ps) | `e15`, `route-t7` |
+| clock pins over 60 ps at TT, engine / top | none | 11 (99.8 ps) / none (worst 47.8 ps; `route-t7`: 14, 76.2 ps) | `e15`, `eco-t8` |
+| slew over 320 ps at SS, engine / top | none | 6 pins (536 ps) / none (`route-t7`: 2 pins, 382 ps) | `e15`, `eco-t8` |
 | engine utilization (cells, taps, banks) | 48% | 48.8% routed | `e15` |
-| channels between engines | at most 10 um | 9.72 um | `route-t7` |
-| SLVT share, engine / top | at most 28% | 12.1% / 5.7% | `e15`, `route-t7` |
-| hold-buffer area, engine / top | under 8% | 6.72% / 10.46% | `e15`, `route-t7` |
-| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `route-t7` |
-| scan wiring, engine / block | under 5% | 5.40% / 6.13% of routed length | `e15`, `route-t7` |
-| scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `eco-t6b` with `e12` |
+| channels between engines | at most 10 um | 9.72 um | `eco-t8` |
+| SLVT share, engine / top | at most 28% | 12.1% / 5.4% | `e15`, `eco-t8` |
+| hold-buffer area, engine / top | under 8% | 6.72% / 11.79% (`route-t7` before its ECO: 10.46%) | `e15`, `eco-t8` |
+| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `eco-t8` |
+| scan wiring, engine / block | under 5% | 5.40% / 6.13% of routed length | `e15`, `eco-t8` |
+| scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `eco-t8` with `e15` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
 | BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `eco-t6b` with `e12` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e11` |
 | engine static IR drop, VDD / VSS | 0.6% (engine's share) | met / 0.661% (sign-off; `e12`: 0.667% / 0.706%) | `e15` |
-| top static IR drop, VDD / VSS | 1.8% | 0.41% / 0.39% (sign-off) | `route-t7` |
+| top routing rules and drc | none | 0 (`route-t7`: one M6 short); drc pass | `eco-t8` |
+| top static IR drop, VDD / VSS | 1.8% | 0.487% / 0.426% (sign-off) | `eco-t8` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 
 The bench, mutant and coverage figures of the top come from the RTL and
@@ -112,12 +98,15 @@ that `route-t6` places (`e11`) and of `route-t6`'s own synthesis and layout.
 Closed: specification, interface and review documents; bit-exact model with
 memory-map enumeration; full RTL of both levels; testbench with mutants and
 coverage in CI; both levels routed to GDS from committed files with a full
-sign-off run each; the top balanced to the engines' register insertion,
-with flat setup met at SS and FF (`flat-t7`); the top's static IR drop; the top's rtl and equiv checks; the
-hand-off views (`make views`), the scan chain definitions checked against the
-netlist, the BIST hand-off with stuck cells at four places and the
+sign-off run each; the top's own sign-off in every check but `levels` (the
+engine's), drc included (`eco-t8`); the top balanced to the engines'
+register insertion, with flat setup met at SS and FF and no flat miss
+between the levels (`flat-t8`); the hand-off views (`make views`), the scan
+chain definitions checked against the final netlists and the BIST hand-off
+with stuck cells at four places, each rebuilt on `eco-t8` with `e15`; the
 integration notes; the project's own checks, each seen to fail on a broken
-input; the scan paths' exceptions with their proof (`scripts/scan_select.tcl`).
+input; the scan paths' exceptions with their proof
+(`scripts/scan_select.tcl`).
 
 Open:
 - The decoder does not reach the 2.0e-2 threshold: the rate after six engines
@@ -125,25 +114,19 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- Flat core-domain skew: 150.1 ps at SS and 120.1 ps at FF against 100
-  (`flat-t7`), which is the engine's own register spread (144.8 ps at SS in
-  `e15`): compare registers, split buffers and one late leaf, on a tree
-  finish that judges on placement estimates 110 ps early.
-- `e15` misses hold at FF by 14.7 ps at `in_data[4]`, port skew on 11
-  registers (80.6 ps), clock slew on 11 pins (99.8 ps), slew on 6 pins
-  (536 ps) and the VSS drop (0.661% against 0.6%). The engine's ECO stage
-  is worse than the routed engine in its first pass (`eco-e15a`: setup
-  -32.6 ps, hold -39.8 ps at FF, VSS drop met), and its leaf moves stalled
-  global routing (`eco-e15b`).
-- `route-t7` misses clock slew on 14 pins (76.2 ps at TT), slew on 2 pins
-  (382 ps) and the routing rules on one net at engine 0's left edge (a
-  short with the engines' M6 obstruction); its drc was not run. The top's
-  ECO stage (`eco-t7`) stalled on the same net and gave no database.
-- The views, the scan chain definitions and the BIST hand-off were last
-  built on `e12` and `eco-t6b` and are not rebuilt on `e15` and `route-t7`.
-- Hold buffers are 10.46% of the top's own cell area against 8%, and the
-  scan wiring is 6.13% of the block and 5.40% of the engine against 5%. The
-  engine's scan pins are not yet aligned between engines.
+- The engine `e15` misses hold at FF by 14.7 ps (90 endpoints), port skew on
+  11 registers (80.6 ps), clock slew on 11 pins (99.8 ps), slew on 6 pins
+  (536 ps) and the VSS drop (0.661% against 0.6%); the top's `levels` check
+  therefore stays open. The engine's post-route ECO has not yet given a
+  better engine (`runs/engine-eco-e15.rst`).
+- Flat hold at FF misses by 14.3 ps at 438 endpoints, all within the engines
+  (`flat-t8`), and flat core-domain skew is 150.2 ps at SS and 120.0 ps at
+  FF against 100: the engine's own register spread (144.8 ps at SS in
+  `e15`), from a tree finish that judges on placement estimates 110 ps early.
+- Hold buffers are 11.79% of the top's own cell area against 8% (10.46%
+  before its ECO), and the scan wiring is 6.13% of the block and 5.40% of
+  the engine against 5%. The engine's scan pins are not yet aligned between
+  engines.
 - Release 1.0 is not made: the full `make signoff` from a clean checkout
   (engine, top and its ECO, then both sign-off runs) takes longer than one
   session on this machine and has not been run to its end.
