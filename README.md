@@ -82,7 +82,7 @@ changed it since, each with its reason from the top's gate-level runs.
 | scan wiring, engine / block | under 5% | 5.40% / 6.13% of routed length | `e15`, `eco-t8` |
 | scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `eco-t8` with `e15` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `eco-t6b` with `e12` |
+| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `eco-t8` with `e15` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e11` |
 | engine static IR drop, VDD / VSS | 0.6% (engine's share) | met / 0.661% (sign-off; `e12`: 0.667% / 0.706%) | `e15` |
 | top routing rules and drc | none | 0 (`route-t7`: one M6 short); drc pass | `eco-t8` |
