@@ -121,3 +121,12 @@ with DRT-1231 three times, each on another pin of an untouched scan flop
 (``magnitude[96]/SI``, ``collars[0].collar.access_data[11]/SI``,
 ``collars[4].collar.read_data[57]/SE``); each time the pin's net lost its
 wire and routing started again, about 25 minutes a round.
+The fourth round got past pin access, but its violations stood at 2,112
+from the fifth iteration to the 64th (273 M1 and 615 M2 spacing faults, 340
+V5 cut spacing faults among them), and the stage stopped with "ECO routing
+left 2112 violations", without a database. ``eco-e15c`` gives no engine.
+What it shows: the timing and the edits are now right (the reading equals
+sign-off's), but routing the changed nets among the kept wires does not
+converge on this engine; the next trial routes every signal wire again
+(``ECO_ROUTE=all``), as ``eco-e15a`` did, which then ended with 0
+violations.
