@@ -130,3 +130,49 @@ sign-off's), but routing the changed nets among the kept wires does not
 converge on this engine; the next trial routes every signal wire again
 (``ECO_ROUTE=all``), as ``eco-e15a`` did, which then ended with 0
 violations.
+
+eco-e15d
+========
+
+The same ECO as ``eco-e15c`` (commit ``02fb4ef``, the same edits: 445 cells
+added, 75 resized, 15 moved, 30 port registers and one leaf on other nets),
+with every signal wire routed again (``ECO_ROUTE=all``, variant ``eco4``,
+8 threads): detailed routing ended with 0 violations in about 40 minutes.
+
+Sign-off (``signoff run signoff/ofec_engine.toml -D
+results=build/flow-engine/results/asap7/ofec_engine/eco4 -j 12``; read up
+to ``ir`` and ``mutants`` for this record): routing, drc, lvs, equiv, rtl
+and power pass; it is worse than ``e15`` on every check that ``e15``
+misses.
+
+===============================  ==============================  ==============================
+check                            ``e15``                         ``eco-e15d``
+===============================  ==============================  ==============================
+setup, SS                        met (+9.5 ps)                   -12.8 ps, 2 endpoints
+                                                                 (``collars[11]`` read data to
+                                                                 its compare register)
+hold, FF                         -14.7 ps, 90 endpoints          -31.4 ps, 219 endpoints
+                                                                 (``bist_start`` to
+                                                                 ``bist_request``)
+hold, TT                         met                             -18.3 ps, 14 endpoints
+port registers over 50 ps, SS    11 of 196, 80.6 ps late         32 of 196, ``in_data[2]``
+                                                                 84.9 ps early
+clock pins over 60 ps, TT        11, 99.8 ps                     9, 86.3 ps
+pins over 320 ps slew            6, 0.536 ns                     26, 0.640 ns (``_31195_/A``)
+static drop, VSS                 0.661%                          0.643%
+===============================  ==============================  ==============================
+
+What it shows:
+
+- The leaf move overshot. The step judged the new input by the tree
+  finish's 2 ps a micron of wire, and ``in_data[0]`` to ``in_data[10]``
+  came out 85 ps early instead of 82 ps late; the register mean itself fell
+  from 437.5 to 410.4 ps once the leaf loaded ``clknet_1_0_0`` and the
+  clock drivers moved, which took 21 more port registers out of the band.
+- Routing every wire again undoes the repair: the repair judged e15's
+  wires, and the new wires gave 26 slew faults and new setup and hold
+  misses. The ECO that can work here either routes only its own nets
+  (``eco-e15c``, which stalled) or repairs again after routing.
+- ``bist_start`` to ``bist_request`` was the one hold miss that the repair
+  could not take in ``eco-e15c`` (-2.19 ps, RSZ-0064), and it is the worst
+  after routing.

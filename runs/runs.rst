@@ -13,7 +13,7 @@ top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 (``route-t5``, ``flat-t5``), engine-e12.rst (``e12``), top-t6.rst
 (``route-t6``, ``flat-t6``), post-route-eco.rst (``eco-e12a``, ``eco-t6a``,
 ``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``), engine-e14.rst (``e14``), engine-e15.rst (``e15``),
-engine-eco-e15.rst (``eco-e15a``, ``eco-e15b``, ``eco-e15c``), top-t7.rst (``route-t7a``,
+engine-eco-e15.rst (``eco-e15a``, ``eco-e15b``, ``eco-e15c``, ``eco-e15d``), top-t7.rst (``route-t7a``,
 ``route-t7``, ``flat-t7``, ``eco-t7``), top-t8.rst (``route-t8``, ``eco-t8``, ``flat-t8``),
 top-inserted.rst and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
@@ -75,6 +75,7 @@ eco-e15b  ofec_engine   ECO           n/a     n/a     n/a            n/a        
 route-t7  ofec_decoder  GDS           +36.6   0       +2.4 (scan)    0          1 short  10.46% hold buffers             (k)
 flat-t7   both          GDS           +14.2   0       -14.3 (FF)     n/a        n/a      skew 150.1 ps SS, 120.1 FF      (k)
 eco-e15c  ofec_engine   ECO           +9.51   n/a     -2.19 (ECO)    0          2,112    routing stalled, no database    (m)
+eco-e15d  ofec_engine   GDS           -12.8   -21.1   -31.4 (FF)     0          0        26 slew pins, VSS 0.643%        (m)
 route-t8  ofec_decoder  GDS           n/k     n/k     n/k            0          n/k      M7 edge bands, DRT 0 in 33 min  (l)
 eco-t8    ofec_decoder  GDS           +31.2   0       +7.4 (scan)    0          0        11.79% hold buffers             (l)
 flat-t8   both          GDS           +14.2   0       -14.3 (FF)     n/a        n/a      skew 150.2 ps SS, 120.0 FF      (l)
@@ -140,4 +141,5 @@ sign-off's routing rules. ``flat-t8`` reads ``eco-t8`` and ``e15``.
 (m) ``eco-e15c`` ran the engine's ECO of commit ``7a223a9`` with the
 DRT-1231 rounds of ``02fb4ef`` on ``e15`` (6 threads), timed on sign-off's
 parasitics; WNS is its first reading, hold what its repair left, DRC the
-detailed router's count when it stopped.
+detailed router's count when it stopped. ``eco-e15d`` is the same ECO with
+every wire routed again (8 threads), read by sign-off.

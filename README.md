@@ -45,8 +45,12 @@ clock slew on 11 pins (99.8 ps at TT), slew on 6 pins (536 ps) and the VSS
 drop (0.661% against 0.6%). The engine's post-route ECO now times the
 database as sign-off does (`ECO_SPEF_DIR`: its first reading equals
 sign-off's, +9.5 ps setup and -15.1 ps hold), moves the late leaf onto an
-earlier net and routes only the nets it changes; its run `eco-e15c` is
-recorded in `runs/engine-eco-e15.rst`. Flat timing meets setup in every
+earlier net and can route only the nets it changes. Neither of its runs
+gives a better engine (`runs/engine-eco-e15.rst`): routing only the changed
+nets stalled at 2,112 violations (`eco-e15c`), and routing every wire again
+(`eco-e15d`) undid the repair (setup -12.8 ps, hold -31.4 ps at FF, 26 slew
+pins) while the leaf move put `in_data[0..10]` 85 ps early, so `e15` stays
+the engine. Flat timing meets setup in every
 mode at SS and FF and hold at SS; at FF it misses hold by 14.3 ps at 438
 endpoints, all within the engines (73 in each, e15's own), none between the
 levels. Flat core-domain skew is 150.2 ps at SS and 120.0 ps at FF, the
@@ -118,7 +122,7 @@ Open:
   11 registers (80.6 ps), clock slew on 11 pins (99.8 ps), slew on 6 pins
   (536 ps) and the VSS drop (0.661% against 0.6%); the top's `levels` check
   therefore stays open. The engine's post-route ECO has not yet given a
-  better engine (`runs/engine-eco-e15.rst`).
+  better engine (`eco-e15c`, `eco-e15d`, `runs/engine-eco-e15.rst`).
 - Flat hold at FF misses by 14.3 ps at 438 endpoints, all within the engines
   (`flat-t8`), and flat core-domain skew is 150.2 ps at SS and 120.0 ps at
   FF against 100: the engine's own register spread (144.8 ps at SS in
@@ -164,7 +168,7 @@ numpy if they are missing and fails if any other tool is absent.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the top-level testbench through `signoff run --only lock,design,bench` |
 | `make mutants` | testbench and mutants at both levels |
-| `make engine-final`, `make engine-eco` | the engine to GDS (the release), and its post-route ECO in the flow variant `eco`, or another with `ENGINE_ECO_VARIANT=` (judged with `-D results=`) |
+| `make engine-final`, `make engine-eco` | the engine to GDS (the release), and its post-route ECO in the flow variant `eco`, or another with `ENGINE_ECO_VARIANT=` (judged with `-D results=`); in `ENGINE_ECO_MARGINS`, `ECO_SPEF_DIR=` times it on sign-off's parasitics (`signoff run signoff/ofec_engine.toml --only parasitics`), `ECO_ROUTE=changed` routes only the changed nets and `ECO_PORT_LEAVES=1` moves the leaves of late port registers |
 | `make engine-clock-arrivals` | the engine's register clock arrivals at SS, TT and FF: spread, share within 50 ps, banks, earliest and latest registers (`ENGINE_ARRIVALS_STAGE=`, 6_final by default) |
 | `make top-place-repair top-cts top-global-route top-route top-final` | the top, stage by stage, on the engine views |
 | `make sims`, `make sims-breaks` | four-state, scan shift, memory BIST and BIST power runs, and each on its broken input |
