@@ -55,11 +55,14 @@ ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_gl
 .PHONY: engine-eco
 engine-eco: engine-route
 	$(MAKE) --no-print-directory $(ENGINE_ECO_RESULTS)/6_final.gds
-$(ENGINE_ECO_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_SCRIPTS)
+# ENGINE_ECO_BASE is the routed database that the ECO starts from: the routed engine, or an
+# earlier ECO's result for a second pass.
+ENGINE_ECO_BASE ?= $(ENGINE_RESULTS)
+$(ENGINE_ECO_RESULTS)/5_route.odb: $(ENGINE_ECO_BASE)/5_route.odb $(ENGINE_ECO_SCRIPTS)
 	mkdir -p $(ENGINE_ECO_RESULTS)
-	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO_RESULTS)/5_route_base.odb
-	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO_RESULTS)/5_route.sdc
-	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/1_2_yosys.v
+	cp $(ENGINE_ECO_BASE)/5_route.odb $(ENGINE_ECO_RESULTS)/5_route_base.odb
+	cp $(ENGINE_ECO_BASE)/5_route.sdc $(ENGINE_ECO_RESULTS)/5_route.sdc
+	cp $(ENGINE_ECO_BASE)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/1_2_yosys.v
 	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    $(ENGINE_ECO_MARGINS)
 $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/5_route.odb

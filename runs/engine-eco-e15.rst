@@ -176,3 +176,83 @@ What it shows:
 - ``bist_start`` to ``bist_request`` was the one hold miss that the repair
   could not take in ``eco-e15c`` (-2.19 ps, RSZ-0064), and it is the worst
   after routing.
+
+eco-e15e and eco-e15f
+=====================
+
+Both take ``e15``'s routed database through the ECO of the commit that
+records them, timed on sign-off's parasitics of ``e15`` (``ECO_SPEF_DIR``),
+with the same edits and margins (``flow/flow.mk``'s ``ENGINE_ECO_MARGINS``
+at that commit with ``ECO_ROUTE=all``, apart from the routing), 7 threads
+each, side by side. The edits now aim at what sign-off read on ``e15`` and at
+nothing else:
+
+- The late leaf of ``in_data[0]`` to ``in_data[10]`` takes its input from a
+  tap: the nearest clock net under the same gate (none here) whose driver is
+  a large buffer and runs 10 to 150 ps before the input it needs,
+  ``delaynet_10_core_clk`` 20 um away, through a chain of ``BUFx4f`` cells
+  whose length is chosen by timing each length with the changed nets
+  estimated: 0 to 7 buffers put the registers -82.1, -62.5, -45.2, -28.0,
+  -10.7, +6.5, +23.7 and +41.0 ps from the register mean, and 4 were kept
+  (the target was -5 ps). The leaf's repeater ``clock_repeater_106188``,
+  left without loads, went. The 53 hold buffers ahead of those 11 registers,
+  sized for the late clock, were removed, and hold repair sized the paths
+  again: with all of them removed, the registers at -14 ps read hold -43 ps
+  and setup +260 ps at SS in a trial on sign-off's parasitics.
+- 12 port registers over 45 ps from the mean moved onto earlier nets under
+  the same gate (``win_out_data``).
+- Clock sinks over 62 ps at SS: ``clkbuf_3_7_0__28819_`` (collar 5's read
+  registers, 101.2 ps) and ``clkbuf_leaf_27_core_clk_regs`` (66.1 ps) were
+  split; collar 6's bank pin buffer went from BUFx6f to BUFx12f (91.7 to
+  76.7 ps by the tables).
+- The clock driver on the worst VSS node (``delaybuf_0_core_clk``, 4.63 mV,
+  at the end of a rail that bank 9 cuts) moved beside the last strap that
+  feeds the rail, 3 um to the left; no other driver moved (the crowding rule
+  is off).
+- Slew repair at a 10% margin and setup repair at 3 ps found nothing to do
+  by their own reckoning; hold repair at 8 ps took 168 endpoints (-59.5 ps,
+  after the hold buffers went) to +1.7 ps. In all, 176 cells added, 53
+  removed, 1 resized and 1 moved.
+
+eco-e15e (variant ``eco5``) routed only the changed nets and, with
+``ECO_ROUTE_HALO=1.0``, the 1,796 signal nets of the cells beside the
+edited ones (2,159 nets in all). Its first round reached 726 violations,
+then stopped with DRT-1231 on ``chase.magnitudes.magnitude[96]/SI``; the
+second, after that net lost its wire, stopped with DRT-1231 on
+``collars[0].collar.access_data[11]/SI``, the same two pins as in
+``eco-e15c``, which lie away from every edit. It was stopped there, about 60
+minutes in, without a database. Routing among kept wires does not serve this
+engine.
+
+eco-e15f (variant ``eco6``) routed every signal wire again: 0 violations
+after about 55 minutes. Sign-off (every check, ``-j 12``, 9 minutes):
+
+===============================  ==============================  ==============================
+check                            ``e15``                         ``eco-e15f``
+===============================  ==============================  ==============================
+setup, SS                        met (+9.5 ps)                   met (+6.4 ps)
+hold, FF                         -14.7 ps, 90 endpoints          -10.4 ps, 4 endpoints (the
+                                                                 sinks of the split leaf's clone)
+port registers over 50 ps        11 of 196, 80.6 ps              none, worst 44.6 ps
+                                                                 (``win_out_data[30]``)
+clock pins over 60 ps, TT        11, 99.8 ps                     8, 119.3 ps
+                                                                 (``crossbar.select_read[23]``)
+pins over 320 ps slew            6, 0.536 ns                     6, 0.527 ns, the same pins
+static drop, VDD / VSS           0.446% / 0.661%                 0.480% / 0.427%
+drc, lvs, routing                pass                            pass
+===============================  ==============================  ==============================
+
+The project's own checks on it: hold buffers 6.94% of the cell area (4,035),
+SLVT 12.0%, utilization 48.9%, chains exact; scan wiring 5.40% (fails, as
+``e15``).
+
+What it shows: the tap, the hold buffers sized again and the driver move
+close port skew, the engine's hold at the ports and the banks and the VSS
+drop, and routing every wire again left setup within 3.1 ps of ``e15``. Three
+edits missed: the split gave the clone of ``clkbuf_leaf_27`` its farther
+half by distance, two sinks 53 um on either side of it, so its sinks slewed
+119 ps and their hold failed; the rest of ``clkbuf_3_7_0__28819_`` still
+had four sinks 45 um away (87.7 ps); and slew repair counted the two long
+nets behind ``BUFx2`` cells (``place4830``, ``place4635``) as repaired with
+no change. Collar 6's bank clock still read 71.5 ps at TT: its pin buffer
+stood 14 um from the bank's clock pin.
