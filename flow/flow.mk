@@ -33,24 +33,55 @@ ENGINE_CTS_SCRIPTS = $(addprefix flow/ofec_engine/,cts_finish.tcl clock_balance.
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/4_1_cts.odb $(ENGINE_CTS_SCRIPTS)
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/cts_finish.tcl RUN_LOG_NAME_STEM=4_2_cts_finish
 
-# Post-route ECO in a flow variant of its own, then fill, reports and GDS. Sign-off judges it with
-# -D results=$(ENGINE_ECO_RESULTS). Its second pass (eco-e12b) missed setup by 125.7 ps where the
-# routed engine met it, so the release, which sign-off, the top, the views and the own checks
-# use, stays the routed engine.
-# A trial of the ECO can run in a flow variant of its own (ENGINE_ECO_VARIANT=...).
+# Post-route ECO in a flow variant of its own, then fill, reports and GDS, judged by sign-off with
+# -D results=$(ENGINE_ECO_RESULTS). A trial runs in a variant of its own (ENGINE_ECO_VARIANT=...).
 ENGINE_ECO_VARIANT ?= eco
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/$(ENGINE_ECO_VARIANT)
-ENGINE_RELEASE = $(ENGINE_RESULTS)
-# Margins (ps) and rules of the ECO, read by flow/ofec_engine/eco.tcl: port registers further
-# than ECO_PORT_BAND from the mean of all registers move to a register's net under the same clock
-# gate within ECO_PORT_REACH um; a leaf whose registers lie over ECO_LEAF_BAND from that mean takes
-# its input from a clock net within ECO_LEAF_REACH um (0 turns that off; eco-e15b ran it at 40);
-# leaves over ECO_CLOCK_SLEW at SS are sized or split; clock drivers closer than ECO_CLOCK_CLUSTER
-# um move beside a strap. The hold margin leaves room for the 4 to 6 ps by which flat timing reads
-# an engine's hold worse than its own sign-off.
-ENGINE_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12 ECO_CLOCK_SLEW=45 \
-    ECO_PORT_BAND=35 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=2.0 \
-    ECO_LEAF_BAND=0 ECO_LEAF_REACH=60
+# Margins (ps) and rules of the ECO, read by flow/ofec_engine/eco.tcl, which states each of them:
+# port registers over ECO_PORT_BAND from the register mean move to an earlier net within
+# ECO_PORT_REACH um; with ECO_PORT_LEAVES and ECO_LEAF_TAP, the leaf of those that find none takes
+# a timed chain of ECO_LEAF_TAP cells from a large buffer's net within ECO_LEAF_REACH um, and with
+# ECO_PORT_HOLD_REMOVE their hold buffers are sized again; clock sinks over ECO_CLOCK_SLEW (banks
+# over ECO_MACRO_CLOCK_SLEW) at SS get larger drivers or a clone by place (ECO_SPLIT_CLUSTERS);
+# clock drivers on nodes of ECO_IR_VOLTAGE that drop ECO_IR_LEVEL mV or more move beside a strap;
+# ECO_SLEW_RESIZE sizes or splits wire-bound slew; ECO_SPEF_DIR times it on sign-off's parasitics.
+# The hold margin leaves room for the 4 to 6 ps by which flat timing reads an engine's hold worse
+# than its own sign-off.
+ENGINE_ECO_MARGINS ?= $(ENGINE_ECO_PASS1)
+
+# The release: the routed engine's ECO pass, timed on sign-off's own parasitics of the routed engine,
+# at the thread count that it was recorded with (eco-e15h): it re-drives the late port leaf, splits
+# slow clock leaves by place, moves the driver on sign-off's worst VSS node and repairs slew and hold,
+# routing every wire again. A second pass (make engine-eco-pass2, eco-e15j) repairs the few hold
+# misses that the first one's new wires leave, with the unchanged clock nets' wires kept; it left
+# two port paths (setup -8.2 ps, hold -0.6 ps) and is not the release.
+ENGINE_SIGNOFF_BASE = $(BUILD)/signoff/engine-base
+ENGINE_SIGNOFF_ECO = $(BUILD)/signoff/engine-eco
+ENGINE_ECO_PASS1 = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=62 \
+    ECO_MACRO_CLOCK_SLEW=70 ECO_CLOCK_RESIZE_STEPS=3 ECO_PORT_BAND=45 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=0 \
+    ECO_LEAF_BAND=0 ECO_LEAF_REACH=25 ECO_PORT_LEAVES=1 ECO_LEAF_TAP=BUFx4f_ASAP7_75t_L ECO_LEAF_TARGET=-5 \
+    ECO_LEAF_TAP_GAP=150 ECO_PORT_HOLD_REMOVE=1 ECO_SPLIT_CLUSTERS=1 ECO_SLEW_RESIZE=1 ECO_ROUTE=all \
+    ECO_IR_LEVEL=3.9 ECO_IR_VOLTAGE=$(ENGINE_SIGNOFF_BASE)/ir/VSS.voltage.csv ECO_SPEF_DIR=$(ENGINE_SIGNOFF_BASE)/parasitics
+ENGINE_ECO_PASS2 = ECO_SLEW_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=1000 \
+    ECO_CLOCK_RESIZE_STEPS=1 ECO_PORT_BAND=1000 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=0 ECO_LEAF_BAND=0 \
+    ECO_LEAF_REACH=25 ECO_PORT_LEAVES=0 ECO_ROUTE=signal ECO_SPEF_DIR=$(ENGINE_SIGNOFF_ECO)/parasitics
+ENGINE_RELEASE_VARIANT = eco
+ENGINE_RELEASE = $(ENGINE_WORK)/results/asap7/ofec_engine/$(ENGINE_RELEASE_VARIANT)
+# Sign-off's verdict on the database that a pass starts from is not the gate here (it misses what
+# the pass repairs); the files that the pass reads are, and each must be there.
+.PHONY: engine-release engine-eco-pass2
+engine-release: engine-final
+	-signoff run signoff/ofec_engine.toml -D results=$(ENGINE_RESULTS) --only parasitics,power,ir -j $(JOBS) \
+	    --out $(ENGINE_SIGNOFF_BASE)
+	test -s $(ENGINE_SIGNOFF_BASE)/parasitics/SS.spef && test -s $(ENGINE_SIGNOFF_BASE)/parasitics/FF.spef && \
+	    test -s $(ENGINE_SIGNOFF_BASE)/ir/VSS.voltage.csv
+	$(MAKE) --no-print-directory $(ENGINE_WORK)/results/asap7/ofec_engine/eco/6_final.gds ENGINE_ECO_VARIANT=eco \
+	    ENGINE_CORES=7 ENGINE_ECO_MARGINS="$(ENGINE_ECO_PASS1)"
+engine-eco-pass2: engine-release
+	-signoff run signoff/ofec_engine.toml -D results=$(ENGINE_RELEASE) --only parasitics -j $(JOBS) --out $(ENGINE_SIGNOFF_ECO)
+	test -s $(ENGINE_SIGNOFF_ECO)/parasitics/SS.spef && test -s $(ENGINE_SIGNOFF_ECO)/parasitics/FF.spef
+	$(MAKE) --no-print-directory $(ENGINE_WORK)/results/asap7/ofec_engine/eco2/6_final.gds ENGINE_ECO_VARIANT=eco2 \
+	    ENGINE_ECO_BASE=$(ENGINE_RELEASE) ENGINE_CORES=6 ENGINE_ECO_MARGINS="$(ENGINE_ECO_PASS2)"
 ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_global_route.tcl) $(addprefix flow/common/,clock_clone.tcl eco_nets.tcl)
 .PHONY: engine-eco
 engine-eco: engine-route

@@ -256,3 +256,79 @@ had four sinks 45 um away (87.7 ps); and slew repair counted the two long
 nets behind ``BUFx2`` cells (``place4830``, ``place4635``) as repaired with
 no change. Collar 6's bank clock still read 71.5 ps at TT: its pin buffer
 stood 14 um from the bank's clock pin.
+
+eco-e15g, eco-e15h and eco-e15i
+===============================
+
+The ECO of the commit that records them gained four edits after
+``eco-e15f``: a split by place (``ECO_SPLIT_CLUSTERS``: two-means on the
+sinks, the clone at the centre of the group farther from the leaf), bank
+pin buffers resized up to three sizes and, still over the limit, moved along
+their row over the bank's clock pin (collar 6's moved 15 um), and buffers
+whose loads still slew over the limit resized and, where the wire itself
+slews, a ``BUFx4f`` at the far group of loads (``ECO_SLEW_RESIZE``:
+``place4830`` and ``place4635``). A first trial of the second pass stopped
+at once: its clones took the names of the first pass's clones.
+
+- ``eco-e15g`` (variant ``eco9``): a second pass on ``eco-e15f``, timed on
+  sign-off's parasitics of ``eco-e15f``, every wire routed again (7
+  threads, about 65 minutes side by side with ``eco-e15h``): 2 clock leaves
+  split, collar 6's pin buffer to BUFx24 and over its pin, 2 slew buffers,
+  31 hold buffers for 61 endpoints.
+- ``eco-e15h`` (variant ``eco10``): one pass on ``e15`` with every edit of
+  ``eco-e15f`` and the four new ones, every wire routed again (7 threads).
+- ``eco-e15i`` (variant ``eco11``): a second pass on ``eco-e15h``, hold
+  repair alone at a 4 ps margin (5 buffers, 10 nets), routing only those
+  nets: the router's first iterations read 338 and then 1,176 violations
+  among the kept wires, as in ``eco-e15c``, and it was stopped.
+
+Sign-off of ``eco-e15g`` and ``eco-e15h`` (every check, ``-j 7`` each):
+
+===============================  ==============================  ==============================
+check                            ``eco-e15g``                    ``eco-e15h``
+===============================  ==============================  ==============================
+setup, SS                        met (+8.6 ps)                   met (+8.8 ps)
+hold, FF                         -18.0 ps, 5 endpoints           -18.5 ps, 4 endpoints
+                                 (collar 6's read data to its    (``collars[8]`` access_write to
+                                 compare register)               ``collars[11]`` access_enable SI)
+port registers over 50 ps        none, worst 41.2 ps             none, worst 42.6 ps
+clock pins over 60 ps, TT        4, 66.5 ps                      none, worst 52.5 ps
+                                 (``win_out_data[30]``)
+pins over 320 ps slew            none, worst 274.5 ps            none, worst 280.4 ps
+static drop, VDD / VSS           0.389% / 0.429%                 0.387% / 0.427%
+drc, lvs, routing                pass                            pass
+===============================  ==============================  ==============================
+
+``eco-e15h`` misses only hold at FF, at four endpoints within collars 6,
+8 and 11 that its repair had met on estimates: the new wires, clock nets
+among them (the global router gave up the trunk's non-default rule on
+``clknet_0__28819_``), moved the clock arrivals there. Each pass that routes
+every wire again leaves a few such misses (``eco-e15f``: 4, ``eco-e15g``:
+5), and routing only the changed nets does not converge here. The next pass
+keeps the wires of every clock net that it does not change and routes the
+signal nets again (``ECO_ROUTE=signal``).
+
+eco-e15j
+========
+
+A second pass on ``eco-e15h`` (variant ``eco12``, 6 threads), timed on
+sign-off's parasitics of ``eco-e15h``: hold repair alone at a 6 ps margin
+took the 12 endpoints under it with 11 cells; every signal net was routed
+again while the 795 clock nets that it did not change kept their wires
+(``ECO_ROUTE=signal``): 0 violations, about 60 minutes.
+
+Sign-off (every check, ``-j 14``): clocks, electrical, IR, drc, lvs and
+routing pass; slack misses at two port paths, setup -8.2 ps at SS from
+``win_in_data[33]`` to ``in_data[33]`` and hold -0.65 ps at FF at
+``in_data[58]``; every other endpoint meets, and the four hold misses of
+``eco-e15h`` are gone. Kept clock wires kept the clock arrivals: the
+remaining misses are on input paths whose new wires and hold buffers the
+repair judged on estimates. It is not the release: the top, its flat
+timing and its drc were run on ``eco-e15h``, and a pass that repairs these
+two paths (setup with hold buffers held, the same kept clock wires) is the
+next step (``make engine-eco-pass2`` makes this one).
+
+The release is ``eco-e15h`` (``make engine-release``: sign-off's
+parasitics and IR tables of the routed engine, then the pass at 7
+threads), flow variant ``eco``, whose only sign-off miss is hold at FF at
+four endpoints (-18.5 ps).

@@ -13,8 +13,8 @@ top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 (``route-t5``, ``flat-t5``), engine-e12.rst (``e12``), top-t6.rst
 (``route-t6``, ``flat-t6``), post-route-eco.rst (``eco-e12a``, ``eco-t6a``,
 ``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``), engine-e14.rst (``e14``), engine-e15.rst (``e15``),
-engine-eco-e15.rst (``eco-e15a``, ``eco-e15b``, ``eco-e15c``, ``eco-e15d``), top-t7.rst (``route-t7a``,
-``route-t7``, ``flat-t7``, ``eco-t7``), top-t8.rst (``route-t8``, ``eco-t8``, ``flat-t8``),
+engine-eco-e15.rst (``eco-e15a`` to ``eco-e15j``), top-t7.rst (``route-t7a``,
+``route-t7``, ``flat-t7``, ``eco-t7``), top-t8.rst (``route-t8``, ``eco-t8``, ``flat-t8``), top-t9.rst (``eco-t9``, ``flat-t9``),
 top-inserted.rst and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
@@ -79,6 +79,12 @@ eco-e15d  ofec_engine   GDS           -12.8   -21.1   -31.4 (FF)     0          
 route-t8  ofec_decoder  GDS           n/k     n/k     n/k            0          n/k      M7 edge bands, DRT 0 in 33 min  (l)
 eco-t8    ofec_decoder  GDS           +31.2   0       +7.4 (scan)    0          0        11.79% hold buffers             (l)
 flat-t8   both          GDS           +14.2   0       -14.3 (FF)     n/a        n/a      skew 150.2 ps SS, 120.0 FF      (l)
+eco-e15f  ofec_engine   GDS           +6.4    0       -10.4 (FF)     0          0        port skew, VSS met; 8 clk pins  (n)
+eco-e15g  ofec_engine   GDS           +8.6    0       -18.0 (FF)     0          0        second pass; 4 clock pins       (n)
+eco-e15h  ofec_engine   GDS           +8.8    0       -18.5 (FF)     0          0        4 hold endpoints; release       (n)
+eco-e15j  ofec_engine   GDS           -8.2    -8.2    -0.65 (FF)     0          0        second pass, clock wires kept   (n)
+eco-t9    ofec_decoder  GDS           +43.2   0       +4.6 (scan)    0          0        11.14% hold buffers             (n)
+flat-t9   both          GDS           +13.5   0       -17.2 (FF)     n/a        n/a      skew 150.2 ps SS, 120.6 FF      (n)
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (i) ``eco-e12a`` and ``eco-t6a`` ran the ECO scripts of commit ``6ec07f3``
@@ -143,3 +149,12 @@ DRT-1231 rounds of ``02fb4ef`` on ``e15`` (6 threads), timed on sign-off's
 parasitics; WNS is its first reading, hold what its repair left, DRC the
 detailed router's count when it stopped. ``eco-e15d`` is the same ECO with
 every wire routed again (8 threads), read by sign-off.
+
+(n) ``eco-e15f`` to ``eco-e15j`` ran the engine ECO of commit ``089763d`` and
+the commit that records them on ``e15`` (``eco-e15g`` and ``eco-e15j`` as
+second passes on ``eco-e15f`` and ``eco-e15h``), each read by sign-off in
+full; ``eco-e15e`` and ``eco-e15i`` stopped in detailed routing (the
+changed nets among kept wires) and give no row. ``eco-t9`` is the top's ECO
+on ``route-t8`` with ``eco-e15h``'s views and GDS, read by sign-off in
+full (drc in a run of its own); ``flat-t9`` reads ``eco-t9`` and
+``eco-e15h``.

@@ -22,7 +22,7 @@ step() {
 }
 
 # Layout of the engine, its views and chains, then the top on those views with its post-route ECO
-step engine-flow make --no-print-directory engine-final
+step engine-flow make --no-print-directory engine-release
 step engine-views make --no-print-directory engine-abstract ENGINE_ABSTRACT_SOURCE=6_final
 step engine-chains make --no-print-directory top-engine-chains ENGINE_ABSTRACT_SOURCE=6_final
 step top-flow make --no-print-directory top-place-repair top-cts top-global-route top-route top-final
@@ -33,14 +33,10 @@ step top-segments-break make --no-print-directory top-segments-break
 top_results=$(make --no-print-directory -s print-top-results)
 step top-bumps-current cmp flow/ofec_decoder/bumps.toml "$top_results/bumps.toml"
 
-# The sign-off command on each level's release: the routed engine and the top's ECO result
+# The sign-off command on each level's release: the engine's ECO pass and the top's ECO result
 step signoff-engine signoff run signoff/ofec_engine.toml -j "$jobs" --out build/signoff/ofec_engine
 step signoff-top signoff run signoff/ofec_decoder.toml -j "$jobs" --out build/signoff/ofec_decoder
 
-# The engine's post-route ECO and its sign-off, which do not replace the release
-step engine-eco make --no-print-directory engine-eco
-step signoff-engine-eco signoff run signoff/ofec_engine.toml -D results=build/flow-engine/results/asap7/ofec_engine/eco \
-    -j "$jobs" --out build/signoff/ofec_engine_eco
 
 # Hand-off views
 step views make --no-print-directory views

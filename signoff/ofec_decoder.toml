@@ -4,10 +4,11 @@ design = "design.json"
 
 # The engine's and the top's builds; CI points them at its own with -D engine_build=... -D top_build=...
 # The top's release is the result of its post-route ECO stage (flow variant eco), the engine's the
-# routed engine; the engine's views lie in $engine_build/abstract and its layout in $engine_results.
+# result of its ECO pass (eco); the engine's views lie in $engine_build/abstract and its
+# layout in $engine_results.
 [vars]
 engine_build = "build/flow-engine"
-engine_results = "build/flow-engine/results/asap7/ofec_engine/base"
+engine_results = "build/flow-engine/results/asap7/ofec_engine/eco"
 top_build = "build/flow-top"
 results = "build/flow-top/results/asap7/ofec_decoder/eco"
 

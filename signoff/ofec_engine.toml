@@ -2,10 +2,10 @@
 include = "signoff/ofec_engine.limits.toml"
 design = "designs/ofec_engine.json"
 
-# The release is the routed engine (flow variant base); the post-route ECO's result and other
-# builds are judged with -D results=FOLDER.
+# The release is the engine after its post-route ECO pass (flow variant eco, made by make
+# engine-release); the routed engine and other builds are judged with -D results=FOLDER.
 [vars]
-results = "build/flow-engine/results/asap7/ofec_engine/base"
+results = "build/flow-engine/results/asap7/ofec_engine/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

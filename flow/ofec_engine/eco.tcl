@@ -961,6 +961,25 @@ puts "ECO edits: $added cells added, $resized resized, $moved moved, $port_moves
 # minutes on a routed block).
 set route_all [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "changed"}]
 set rerouted [expr {$route_all ? [$block getNets] : [changed_nets $block $masters $locations $net_pins]}]
+# With ECO_ROUTE=signal, every signal wire is routed again but the clock nets that the edits did
+# not change keep theirs: in eco-e15f and eco-e15h the new clock wires moved leaves' arrivals, and
+# hold missed by up to 18.5 ps at endpoints that the repair had met. Routing only the changed nets
+# among every kept wire (eco-e15c, eco-e15e, and a hold-only second pass on eco-e15h) stalled.
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "signal"} {
+    set changed_clock [dict create]
+    foreach net [changed_nets $block $masters $locations $net_pins] { dict set changed_clock [$net getName] 1 }
+    set kept 0
+    set nets {}
+    foreach net $rerouted {
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_clock [$net getName]]} {
+            incr kept
+            continue
+        }
+        lappend nets $net
+    }
+    set rerouted $nets
+    puts "ECO routing: $kept unchanged clock nets keep their wires"
+}
 # With ECO_ROUTE_HALO (um), the signal nets of every cell beside an added, resized or moved one
 # (within the halo along its row and in the rows above and below) lose their wires too: routing
 # only the changed nets among kept wires stalled at 2,112 violations in eco-e15c, most of them

@@ -21,40 +21,38 @@ VSS (blue) alternating.
 
 Nothing is signed off. Both levels are routed to GDS by make from committed
 files, and every check has run on their layouts. The current pair is the
-engine of run `e15` (`runs/engine-e15.rst`, engine flow of `66abbeb`) and
-the top of run `eco-t8` (`runs/top-t8.rst`: `route-t8` and its post-route
-ECO, flow of `7a223a9` and `c15f877`, on `e15`'s routed views), read by
-sign-off on each level and by flat timing (`flat-t8`). Figures name their
-run, and `runs/runs.rst` lists the runs with their commits.
+engine of run `eco-e15h` (`runs/engine-eco-e15.rst`: the routed engine `e15`
+and one post-route ECO pass timed on sign-off's own parasitics) and the top
+of run `eco-t9` (`runs/top-t9.rst`: `route-t8` and its post-route ECO on
+`eco-e15h`'s views), read by sign-off on each level and by flat timing
+(`flat-t9`). Figures name their run, and `runs/runs.rst` lists the runs with
+their commits; the figures come from the flow of commit `089763d` and the
+commit that records them.
+
+The engine's sign-off (`make engine-release`'s result, flow variant `eco`)
+is OPEN on one check besides `record`: hold at FF misses by 18.5 ps at four
+endpoints within collars 6, 8 and 11, whose clock arrivals the ECO's new
+wires moved. Everything else passes: setup +8.8 ps, port skew (worst 42.6 ps
+of 50; `e15`: 11 registers over, 80.6 ps), clock slew (worst 52.5 ps at TT;
+`e15`: 11 pins, 99.8 ps), slew (worst 280 ps; `e15`: 6 pins, 536 ps), the
+static drop (0.387% / 0.427%; `e15`: VSS 0.661%), drc, lvs and routing. The
+ECO drove the late port leaf through a timed buffer chain from an early
+clock net, sized its hold buffers again, split slow clock leaves by place,
+put bank 6's pin buffer over its pin, buffered two wire-bound nets and moved
+the clock driver on sign-off's worst VSS node beside a feeding strap. A
+second pass that keeps the clock nets' wires (`eco-e15j`) removed those four
+misses but left two port paths (setup -8.2 ps, hold -0.65 ps), so it is not
+the release yet.
 
 The top passes every check of its sign-off but `levels`, which waits for the
-engine's own sign-off, and `record`, which is written once a level passes:
-setup +31.2 ps at SS and hold +7.4 ps at FF in every mode, no clock pin over
-60 ps at TT (worst 47.8 ps), no slew over 320 ps, the routing rules, drc,
-lvs, IR drop (0.487%), equiv, rtl, gatesim, mutants and coverage. Two fixes
-brought it there from `route-t7`: M7 is kept off the engines' M6
-obstruction edges, where the router had left one short, and both ECO stages
-read the SDC after the routed parasitics, since its port budgets count from
-the registers' mean clock arrival as it is read (the ECO had read hold
-38 ps worse than sign-off).
-
-`e15` misses four sign-off checks: hold at FF by 14.7 ps (90 endpoints: the
-late port register `in_data[4]` and the banks' write data), port skew on 11
-of 196 registers (`in_data[0]` to `in_data[10]` on one late leaf, 80.6 ps),
-clock slew on 11 pins (99.8 ps at TT), slew on 6 pins (536 ps) and the VSS
-drop (0.661% against 0.6%). The engine's post-route ECO now times the
-database as sign-off does (`ECO_SPEF_DIR`: its first reading equals
-sign-off's, +9.5 ps setup and -15.1 ps hold), moves the late leaf onto an
-earlier net and can route only the nets it changes. Neither of its runs
-gives a better engine (`runs/engine-eco-e15.rst`): routing only the changed
-nets stalled at 2,112 violations (`eco-e15c`), and routing every wire again
-(`eco-e15d`) undid the repair (setup -12.8 ps, hold -31.4 ps at FF, 26 slew
-pins) while the leaf move put `in_data[0..10]` 85 ps early, so `e15` stays
-the engine. Flat timing meets setup in every
-mode at SS and FF and hold at SS; at FF it misses hold by 14.3 ps at 438
-endpoints, all within the engines (73 in each, e15's own), none between the
-levels. Flat core-domain skew is 150.2 ps at SS and 120.0 ps at FF, the
-engine's own register spread (144.8 ps at SS).
+engine, and `record`: setup +43.2 ps at SS and hold +4.6 ps at FF in every
+mode, no clock pin over 60 ps at TT (worst 42.5 ps), no slew over the limit,
+the routing rules, drc, lvs, IR drop (0.484%), equiv, rtl, gatesim, mutants
+and coverage. Flat timing meets setup in every mode at SS and FF and hold at
+SS; at FF it misses hold by 7.0 ps (func, 12 endpoints) and 17.2 ps (scan
+modes, 26), all within the engines, none between the levels (`flat-t8` on
+`e15`: -14.3 ps at 438). Flat core-domain skew is 150.2 ps at SS and
+120.6 ps at FF, the engine's own register spread (144.9 ps at SS).
 
 The RTL is frozen at commit `76b76af`: commits `9dd34b5` and `5fa25da`
 changed it since, each with its reason from the top's gate-level runs.
@@ -69,28 +67,28 @@ changed it since, each with its reason from the top's gate-level runs.
 | pipeline cells, estimate about 157,000 | (plan) | synthesis: 6 x 32,327 engine cells and 2,391 of the top's own, 196,353; after layout: 6 x 39,734 and 5,897, 244,301 | `e11`, `route-t6` |
 | engine outline | at most 29,750 um2 | 361.8 x 81.0 um, 29,306 um2 | `e15` |
 | block outline | at most 217,000 um2 | 384.048 x 557.28 um, 214,022 um2 | `eco-t8` |
-| engine setup slack, SS with OCV | 0 | met, +9.5 ps (sign-off) | `e15` |
-| engine hold slack, every corner | 0 | met at SS and TT, -14.7 ps at FF, 90 endpoints (sign-off; `e12`: -41.0 ps) | `e15` |
-| engine port registers from the mean | 50 ps | 11 of 196 over, 80.6 ps (`in_data[8]`; `e12`: 1, 123.6 ps) | `e15` |
-| top setup / hold slack, own paths | 0 | setup +31.2 ps at SS, hold +7.4 ps at FF, every mode (sign-off on the views; `route-t7`: +36.6 / +2.4 ps) | `eco-t8` |
-| every mode at SS and FF, flat timing | 0 | setup met (+14.2 ps); hold met at SS (+23.2 ps), -14.3 ps at FF at 438 endpoints, all within the engines (73 in each), none between the levels | `flat-t8` |
-| skew over the core domain, flat | 100 ps | 150.2 ps at SS, 120.0 ps at FF (the engine's own register spread; `flat-t6b`: 361.2 / 235.4) | `flat-t8` |
-| engine register arrivals, SS | 50 ps spread (plan) | 395.5 to 540.3 ps, 144.8 ps (71% of the registers within a 50 ps band; `e12`: 358 to 558 ps) | `e15` |
-| clock pins over 60 ps at TT, engine / top | none | 11 (99.8 ps) / none (worst 47.8 ps; `route-t7`: 14, 76.2 ps) | `e15`, `eco-t8` |
-| slew over 320 ps at SS, engine / top | none | 6 pins (536 ps) / none (`route-t7`: 2 pins, 382 ps) | `e15`, `eco-t8` |
-| engine utilization (cells, taps, banks) | 48% | 48.8% routed | `e15` |
-| channels between engines | at most 10 um | 9.72 um | `eco-t8` |
-| SLVT share, engine / top | at most 28% | 12.1% / 5.4% | `e15`, `eco-t8` |
-| hold-buffer area, engine / top | under 8% | 6.72% / 11.79% (`route-t7` before its ECO: 10.46%) | `e15`, `eco-t8` |
-| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `eco-t8` |
-| scan wiring, engine / block | under 5% | 5.40% / 6.13% of routed length | `e15`, `eco-t8` |
+| engine setup slack, SS with OCV | 0 | met, +8.8 ps (sign-off; `e15`: +9.5) | `eco-e15h` |
+| engine hold slack, every corner | 0 | met at SS and TT, -18.5 ps at FF, 4 endpoints (sign-off; `e15`: -14.7 ps, 90 endpoints) | `eco-e15h` |
+| engine port registers from the mean | 50 ps | none over, worst 42.6 ps (`e15`: 11 over, 80.6 ps) | `eco-e15h` |
+| top setup / hold slack, own paths | 0 | setup +43.2 ps at SS, hold +4.6 ps at FF, every mode (sign-off on the views; `eco-t8`: +31.2 / +7.4 ps) | `eco-t9` |
+| every mode at SS and FF, flat timing | 0 | setup met (+13.5 ps); hold met at SS (+23.6 ps), at FF -7.0 ps (func, 12 endpoints) and -17.2 ps (scan, 26), all within the engines, none between the levels | `flat-t9` |
+| skew over the core domain, flat | 100 ps | 150.2 ps at SS, 120.6 ps at FF (the engine's own register spread; `flat-t6b`: 361.2 / 235.4) | `flat-t9` |
+| engine register arrivals, SS | 50 ps spread (plan) | 396.3 to 541.2 ps, 144.9 ps (72% of the registers within a 50 ps band; `e15`: 144.8 ps) | `eco-e15h` |
+| clock pins over 60 ps at TT, engine / top | none | none (worst 52.5 ps; `e15`: 11, 99.8 ps) / none (worst 42.5 ps) | `eco-e15h`, `eco-t9` |
+| slew over 320 ps at SS, engine / top | none | none (worst 280 ps; `e15`: 6 pins, 536 ps) / none | `eco-e15h`, `eco-t9` |
+| engine utilization (cells, taps, banks) | 48% | 48.9% routed | `eco-e15h` |
+| channels between engines | at most 10 um | 9.72 um | `eco-t9` |
+| SLVT share, engine / top | at most 28% | 12.0% / 5.5% | `eco-e15h`, `eco-t9` |
+| hold-buffer area, engine / top | under 8% | 6.94% / 11.14% (`eco-t8`: 11.79%) | `eco-e15h`, `eco-t9` |
+| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `eco-t9` |
+| scan wiring, engine / block | under 5% | 5.41% / 6.13% of routed length | `eco-e15h`, `eco-t9` |
 | scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `eco-t8` with `e15` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
 | BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `eco-t8` with `e15` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e11` |
-| engine static IR drop, VDD / VSS | 0.6% (engine's share) | met / 0.661% (sign-off; `e12`: 0.667% / 0.706%) | `e15` |
-| top routing rules and drc | none | 0 (`route-t7`: one M6 short); drc pass | `eco-t8` |
-| top static IR drop, VDD / VSS | 1.8% | 0.487% / 0.426% (sign-off) | `eco-t8` |
+| engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.387% / 0.427% (sign-off; `e15`: VSS 0.661%) | `eco-e15h` |
+| top routing rules and drc | none | 0; drc pass | `eco-t9` |
+| top static IR drop, VDD / VSS | 1.8% | 0.484% / 0.423% (sign-off) | `eco-t9` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 
 The bench, mutant and coverage figures of the top come from the RTL and
@@ -103,7 +101,7 @@ Closed: specification, interface and review documents; bit-exact model with
 memory-map enumeration; full RTL of both levels; testbench with mutants and
 coverage in CI; both levels routed to GDS from committed files with a full
 sign-off run each; the top's own sign-off in every check but `levels` (the
-engine's), drc included (`eco-t8`); the top balanced to the engines'
+engine's), drc included (`eco-t9`); the top balanced to the engines'
 register insertion, with flat setup met at SS and FF and no flat miss
 between the levels (`flat-t8`); the hand-off views (`make views`), the scan
 chain definitions checked against the final netlists and the BIST hand-off
@@ -118,19 +116,18 @@ Open:
   below. See the specification's Decoding performance section.
 - The word map is our own, not the G.709.6 interleave, so the line format is
   not interoperable (design review S1).
-- The engine `e15` misses hold at FF by 14.7 ps (90 endpoints), port skew on
-  11 registers (80.6 ps), clock slew on 11 pins (99.8 ps), slew on 6 pins
-  (536 ps) and the VSS drop (0.661% against 0.6%); the top's `levels` check
-  therefore stays open. The engine's post-route ECO has not yet given a
-  better engine (`eco-e15c`, `eco-e15d`, `runs/engine-eco-e15.rst`).
-- Flat hold at FF misses by 14.3 ps at 438 endpoints, all within the engines
-  (`flat-t8`), and flat core-domain skew is 150.2 ps at SS and 120.0 ps at
-  FF against 100: the engine's own register spread (144.8 ps at SS in
-  `e15`), from a tree finish that judges on placement estimates 110 ps early.
-- Hold buffers are 11.79% of the top's own cell area against 8% (10.46%
-  before its ECO), and the scan wiring is 6.13% of the block and 5.40% of
-  the engine against 5%. The engine's scan pins are not yet aligned between
-  engines.
+- The engine `eco-e15h` misses hold at FF by 18.5 ps at four endpoints; the
+  top's `levels` check therefore stays open. A second ECO pass with the
+  clock wires kept (`eco-e15j`) leaves two port paths (-8.2 ps setup,
+  -0.65 ps hold) and needs one more pass (`runs/engine-eco-e15.rst`).
+- Flat hold at FF misses by 7.0 ps (func) and 17.2 ps (scan modes) within the
+  engines (`flat-t9`), and flat core-domain skew is 150.2 ps at SS and
+  120.6 ps at FF against 100: the engine's own register spread (144.9 ps).
+- Hold buffers are 11.14% of the top's own cell area against 8%, and the scan
+  wiring is 6.13% of the block and 5.41% of the engine against 5%. The
+  engine's scan pins are not yet aligned between engines.
+- The BIST hand-off, scan definitions and views were last rebuilt on `eco-t8`
+  with `e15`, not yet on `eco-t9` with `eco-e15h`.
 - Release 1.0 is not made: the full `make signoff` from a clean checkout
   (engine, top and its ECO, then both sign-off runs) takes longer than one
   session on this machine and has not been run to its end.
@@ -168,7 +165,7 @@ numpy if they are missing and fails if any other tool is absent.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the top-level testbench through `signoff run --only lock,design,bench` |
 | `make mutants` | testbench and mutants at both levels |
-| `make engine-final`, `make engine-eco` | the engine to GDS (the release), and its post-route ECO in the flow variant `eco`, or another with `ENGINE_ECO_VARIANT=` (judged with `-D results=`); in `ENGINE_ECO_MARGINS`, `ECO_SPEF_DIR=` times it on sign-off's parasitics (`signoff run signoff/ofec_engine.toml --only parasitics`), `ECO_ROUTE=changed` routes only the changed nets and `ECO_PORT_LEAVES=1` moves the leaves of late port registers |
+| `make engine-final`, `make engine-release`, `make engine-eco` | the routed engine; the release (sign-off's parasitics and IR tables of the routed engine, then the ECO pass in the flow variant `eco`); a trial ECO in a variant of its own (`ENGINE_ECO_VARIANT=`, `ENGINE_ECO_BASE=`, `ENGINE_ECO_MARGINS=`, each rule stated in `flow/flow.mk`), judged with `-D results=`; `make engine-eco-pass2` the second pass |
 | `make engine-clock-arrivals` | the engine's register clock arrivals at SS, TT and FF: spread, share within 50 ps, banks, earliest and latest registers (`ENGINE_ARRIVALS_STAGE=`, 6_final by default) |
 | `make top-place-repair top-cts top-global-route top-route top-final` | the top, stage by stage, on the engine views |
 | `make sims`, `make sims-breaks` | four-state, scan shift, memory BIST and BIST power runs, and each on its broken input |
