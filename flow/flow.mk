@@ -49,14 +49,16 @@ ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/ofec_engine/$(ENGINE_ECO_VARIA
 # than its own sign-off.
 ENGINE_ECO_MARGINS ?= $(ENGINE_ECO_PASS1)
 
-# The release: the routed engine's ECO pass, timed on sign-off's own parasitics of the routed engine,
-# at the thread count that it was recorded with (eco-e15h): it re-drives the late port leaf, splits
-# slow clock leaves by place, moves the driver on sign-off's worst VSS node and repairs slew and hold,
-# routing every wire again. A second pass (make engine-eco-pass2, eco-e15j) repairs the few hold
-# misses that the first one's new wires leave, with the unchanged clock nets' wires kept; it left
-# two port paths (setup -8.2 ps, hold -0.6 ps) and is not the release.
+# The release comes from three ECO passes on the routed engine, each timed on sign-off's own
+# parasitics of the database that it starts from, at the thread count that it was recorded with.
+# Pass 1 (variant eco, eco-e15h) re-drives the late port leaf, splits slow clock leaves by place,
+# moves the driver on sign-off's worst VSS node and repairs slew and hold, routing every wire again.
+# Pass 2 (eco2, eco-e15j) repairs the hold misses that pass 1's new wires leave, with the unchanged
+# clock nets' wires kept. Pass 3 (eco3, eco-e15k) only swaps threshold voltages, so no wire moves,
+# for the two port paths that pass 2's new wires left.
 ENGINE_SIGNOFF_BASE = $(BUILD)/signoff/engine-base
 ENGINE_SIGNOFF_ECO = $(BUILD)/signoff/engine-eco
+ENGINE_SIGNOFF_ECO2 = $(BUILD)/signoff/engine-eco2
 ENGINE_ECO_PASS1 = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=62 \
     ECO_MACRO_CLOCK_SLEW=70 ECO_CLOCK_RESIZE_STEPS=3 ECO_PORT_BAND=45 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=0 \
     ECO_LEAF_BAND=0 ECO_LEAF_REACH=25 ECO_PORT_LEAVES=1 ECO_LEAF_TAP=BUFx4f_ASAP7_75t_L ECO_LEAF_TARGET=-5 \
@@ -65,36 +67,47 @@ ENGINE_ECO_PASS1 = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=8 ECO_C
 ENGINE_ECO_PASS2 = ECO_SLEW_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=1000 \
     ECO_CLOCK_RESIZE_STEPS=1 ECO_PORT_BAND=1000 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=0 ECO_LEAF_BAND=0 \
     ECO_LEAF_REACH=25 ECO_PORT_LEAVES=0 ECO_ROUTE=signal ECO_SPEF_DIR=$(ENGINE_SIGNOFF_ECO)/parasitics
-ENGINE_RELEASE_VARIANT = eco
+ENGINE_ECO_PASS3 = ECO_VT_MODE=func ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_VT_MAX_SWAPS=80 \
+    ECO_SPEF_DIR=$(ENGINE_SIGNOFF_ECO2)/parasitics
+ENGINE_RELEASE_VARIANT = eco3
 ENGINE_RELEASE = $(ENGINE_WORK)/results/asap7/ofec_engine/$(ENGINE_RELEASE_VARIANT)
+ENGINE_PASS1 = $(ENGINE_WORK)/results/asap7/ofec_engine/eco
+ENGINE_PASS2 = $(ENGINE_WORK)/results/asap7/ofec_engine/eco2
 # Sign-off's verdict on the database that a pass starts from is not the gate here (it misses what
 # the pass repairs); the files that the pass reads are, and each must be there.
-.PHONY: engine-release engine-eco-pass2
-engine-release: engine-final
+.PHONY: engine-release engine-eco-pass1 engine-eco-pass2
+engine-eco-pass1: engine-final
 	-signoff run signoff/ofec_engine.toml -D results=$(ENGINE_RESULTS) --only parasitics,power,ir -j $(JOBS) \
 	    --out $(ENGINE_SIGNOFF_BASE)
 	test -s $(ENGINE_SIGNOFF_BASE)/parasitics/SS.spef && test -s $(ENGINE_SIGNOFF_BASE)/parasitics/FF.spef && \
 	    test -s $(ENGINE_SIGNOFF_BASE)/ir/VSS.voltage.csv
-	$(MAKE) --no-print-directory $(ENGINE_WORK)/results/asap7/ofec_engine/eco/6_final.gds ENGINE_ECO_VARIANT=eco \
+	$(MAKE) --no-print-directory $(ENGINE_PASS1)/6_final.gds ENGINE_ECO_VARIANT=eco \
 	    ENGINE_CORES=7 ENGINE_ECO_MARGINS="$(ENGINE_ECO_PASS1)"
-engine-eco-pass2: engine-release
-	-signoff run signoff/ofec_engine.toml -D results=$(ENGINE_RELEASE) --only parasitics -j $(JOBS) --out $(ENGINE_SIGNOFF_ECO)
+engine-eco-pass2: engine-eco-pass1
+	-signoff run signoff/ofec_engine.toml -D results=$(ENGINE_PASS1) --only parasitics -j $(JOBS) --out $(ENGINE_SIGNOFF_ECO)
 	test -s $(ENGINE_SIGNOFF_ECO)/parasitics/SS.spef && test -s $(ENGINE_SIGNOFF_ECO)/parasitics/FF.spef
-	$(MAKE) --no-print-directory $(ENGINE_WORK)/results/asap7/ofec_engine/eco2/6_final.gds ENGINE_ECO_VARIANT=eco2 \
-	    ENGINE_ECO_BASE=$(ENGINE_RELEASE) ENGINE_CORES=6 ENGINE_ECO_MARGINS="$(ENGINE_ECO_PASS2)"
-ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl clock_tree.tcl pre_global_route.tcl) $(addprefix flow/common/,clock_clone.tcl eco_nets.tcl)
+	$(MAKE) --no-print-directory $(ENGINE_PASS2)/6_final.gds ENGINE_ECO_VARIANT=eco2 \
+	    ENGINE_ECO_BASE=$(ENGINE_PASS1) ENGINE_CORES=6 ENGINE_ECO_MARGINS="$(ENGINE_ECO_PASS2)"
+engine-release: engine-eco-pass2
+	-signoff run signoff/ofec_engine.toml -D results=$(ENGINE_PASS2) --only parasitics -j $(JOBS) --out $(ENGINE_SIGNOFF_ECO2)
+	test -s $(ENGINE_SIGNOFF_ECO2)/parasitics/SS.spef && test -s $(ENGINE_SIGNOFF_ECO2)/parasitics/FF.spef
+	$(MAKE) --no-print-directory $(ENGINE_RELEASE)/6_final.gds ENGINE_ECO_VARIANT=$(ENGINE_RELEASE_VARIANT) \
+	    ENGINE_ECO_BASE=$(ENGINE_PASS2) ENGINE_ECO_SCRIPT=eco_vt.tcl ENGINE_CORES=2 ENGINE_ECO_MARGINS="$(ENGINE_ECO_PASS3)"
+ENGINE_ECO_SCRIPTS = $(addprefix flow/ofec_engine/,eco.tcl eco_vt.tcl clock_tree.tcl pre_global_route.tcl) $(addprefix flow/common/,clock_clone.tcl eco_nets.tcl)
 .PHONY: engine-eco
 engine-eco: engine-route
 	$(MAKE) --no-print-directory $(ENGINE_ECO_RESULTS)/6_final.gds
 # ENGINE_ECO_BASE is the routed database that the ECO starts from: the routed engine, or an
 # earlier ECO's result for a second pass.
 ENGINE_ECO_BASE ?= $(ENGINE_RESULTS)
+# eco.tcl edits and routes again; eco_vt.tcl only swaps threshold voltages and keeps every wire.
+ENGINE_ECO_SCRIPT ?= eco.tcl
 $(ENGINE_ECO_RESULTS)/5_route.odb: $(ENGINE_ECO_BASE)/5_route.odb $(ENGINE_ECO_SCRIPTS)
 	mkdir -p $(ENGINE_ECO_RESULTS)
 	cp $(ENGINE_ECO_BASE)/5_route.odb $(ENGINE_ECO_RESULTS)/5_route_base.odb
 	cp $(ENGINE_ECO_BASE)/5_route.sdc $(ENGINE_ECO_RESULTS)/5_route.sdc
 	cp $(ENGINE_ECO_BASE)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/1_2_yosys.v
-	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/$(ENGINE_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
 	    $(ENGINE_ECO_MARGINS)
 $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ECO_VARIANT) do-finish do-gds

@@ -328,7 +328,62 @@ timing and its drc were run on ``eco-e15h``, and a pass that repairs these
 two paths (setup with hold buffers held, the same kept clock wires) is the
 next step (``make engine-eco-pass2`` makes this one).
 
-The release is ``eco-e15h`` (``make engine-release``: sign-off's
-parasitics and IR tables of the routed engine, then the pass at 7
-threads), flow variant ``eco``, whose only sign-off miss is hold at FF at
-four endpoints (-18.5 ps).
+eco-e15k
+========
+
+Both of ``eco-e15j``'s misses sit on input paths whose window is narrow in
+one direction only. At SS, ``in_data[33]`` missed setup by 8.2 ps behind two
+HB4xp67 hold buffers (273 ps) while its hold at FF had 49 ps to spare. At FF,
+``in_data[58]`` missed hold by 0.65 ps with 142 ps of setup to spare. A
+third routed pass would move every signal wire again, and each such pass
+has left a few new misses of this size. The LVT, RVT and SLVT versions of an
+ASAP7 cell share their outline and pin shapes, so a threshold-voltage swap
+changes no wire, and timing on sign-off's parasitics of the unchanged wires
+is exact.
+
+``flow/ofec_engine/eco_vt.tcl`` reads ``eco-e15j`` with sign-off's SS and FF
+parasitics and the functional mode. For each endpoint under the setup margin
+it swaps cells of its worst path to a faster version, and for each under the
+hold margin to a slower one, one cell at a time. A swap stays only when the
+endpoint gains and the cell's own paths keep the other check's margin. Pin
+shapes are compared before each swap. With margins of 5 ps (setup) and 8 ps
+(hold), 12 cells were swapped in about 4 minutes on 2 threads (variant
+``eco17``, kept as ``eco3``), for example:
+
+::
+
+    ECO: hold6740 HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, in_data[33]$_DFF_P_/D +37.5 ps
+    ECO: input104 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R, in_data[58]$_DFF_P_/D +3.0 ps
+    ECO edits: 12 cells swapped to another threshold voltage, no cell added or moved
+
+Of the 30 endpoints under 8 ps of hold, 10 gained. The rest have no
+swappable cell on their path (register to register) or would have lost
+setup margin. The same run at 4 ps margins (``eco16``) swapped 4 cells.
+
+Sign-off of ``eco-e15k`` (every check, ``-j 14``, ``--record``):
+``SIGNOFF PASS ofec_engine: 28 passed``.
+
+================================  ==========================  ==========================
+check                             ``eco-e15j``                ``eco-e15k``
+================================  ==========================  ==========================
+setup, SS                         -8.2 ps (``in_data[33]``)   +8.4 ps (a clock gate's enable)
+hold, FF                          -0.65 ps (``in_data[58]``)  +2.35 ps (``in_data[58]``)
+hold, SS / TT                     +20.7 / +13.9 ps            +20.7 / +13.9 ps
+port registers from the mean, SS  within 50 ps                worst 41.9 ps
+clock pins over 60 ps, TT         none                        none, worst 54.6 ps
+pins over 320 ps slew             none                        none, worst 271.7 ps
+static drop, VDD / VSS            n/k                         0.387% / 0.428%
+drc, lvs, routing                 pass                        pass
+================================  ==========================  ==========================
+
+The project's own checks on ``eco-e15k`` (``make engine-targets``):
+utilization 48.9%, SLVT 12.0% of cells, hold buffers 6.95% of cell area, 16
+chains of 347 to 348 cells, all pass. Scan wiring is 5.41% of routed length
+and fails, as on ``eco-e15h``.
+
+The swaps are judged in the functional mode only. The scan modes' extra
+endpoints (scan inputs) are not repaired by this pass, and sign-off reads
+them within the same hold figure.
+
+The release is ``eco-e15k`` (``make engine-release``: passes 1 and 2 as
+``eco-e15h`` and ``eco-e15j``, then this swap pass), flow variant ``eco3``.

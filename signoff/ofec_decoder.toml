@@ -8,7 +8,7 @@ design = "design.json"
 # layout in $engine_results.
 [vars]
 engine_build = "build/flow-engine"
-engine_results = "build/flow-engine/results/asap7/ofec_engine/eco"
+engine_results = "build/flow-engine/results/asap7/ofec_engine/eco3"
 top_build = "build/flow-top"
 results = "build/flow-top/results/asap7/ofec_decoder/eco"
 

@@ -5,7 +5,7 @@ design = "designs/ofec_engine.json"
 # The release is the engine after its post-route ECO pass (flow variant eco, made by make
 # engine-release); the routed engine and other builds are judged with -D results=FOLDER.
 [vars]
-results = "build/flow-engine/results/asap7/ofec_engine/eco"
+results = "build/flow-engine/results/asap7/ofec_engine/eco3"
 
 [files]
 synth = "$results/1_2_yosys.v"

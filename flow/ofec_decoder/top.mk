@@ -61,7 +61,7 @@ top-segments-break:
 # release, which sign-off, the views and the own checks use.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/eco
 TOP_RELEASE = $(TOP_ECO_RESULTS)
-TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW=45
+TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=45
 .PHONY: top-eco
 top-eco:
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds

@@ -907,7 +907,13 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
     slew_resize
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# With ECO_HOLD_SETUP_MARGIN, hold repair keeps that setup margin on the paths that it delays
+# (eco-e15j: a second hold buffer on win_in_data[33], with no setup margin kept, left -8.2 ps at SS).
+if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+} else {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Only new, resized and moved cells move in legalization.
 set locked {}

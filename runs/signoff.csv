@@ -1,0 +1,15 @@
+name,figure,value
+ofec_engine,bench_throughput_mbps,16000
+ofec_engine,cell_area_um2,5527.9
+ofec_engine,core_area_um2,28742.4
+ofec_engine,die_area_um2,29305.8
+ofec_engine,excepted_endpoints,216
+ofec_engine,exceptions,19
+ofec_engine,hold_slack_ns,0.002351
+ofec_engine,max_delays_ns,1
+ofec_engine,period_ns,1
+ofec_engine,power_mw,55.8298
+ofec_engine,setup_slack_ns,0.008448
+ofec_engine,synth_cells,32327
+ofec_engine,timed_endpoints,48787
+ofec_engine,wire_length_um,442746
