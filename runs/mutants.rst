@@ -36,8 +36,10 @@ top      a collar's held write bit forced to 0 in     the extra read register lo
                                                       selects that bank
 top      output stage's local reset stuck inactive    engine 5's output registers are reset
                                                       first, so the stage only takes zeros
-engine   status settle counter bit 2 inverted         the counter reaches all ones on the
-                                                      same cycle (equivalent)
+engine   status settle counter bit 2 inverted         the 64-cycle pause is unchanged; a
+                                                      snapshot can take a core value up to
+                                                      4 ns newer, within the status age
+                                                      that the interface allows
 engine   collar access enable kept through reset      a stale read after reset is never
                                                       selected by the crossbar
 engine   slot 1 count not reset                       each slot count is reloaded before a
@@ -67,3 +69,42 @@ The entry for the held write bit above was corrected from the mutated
 netlist: the mutant forces the bit to 0 in every cycle rather than keeping
 it through reset. Its reason stands.
 
+
+Survivors read again
+====================
+
+The bench and mutants of both levels were run again on the RTL and bench of
+commit ``2b44f0d`` (``--only lock,design,bench,mutants``, 3 threads): the
+same five survivors came back with the same draw numbers (engine 17, 90 and
+91, top 94 and 109), and no test was added, because none of them changes a
+port in a way that the specification rules out.
+
+- Engine 17 (settle counter bit 2 inverted) is not equivalent. The counter
+  first reads all ones at the same count, so the pause after a core reset is
+  the same. Once settled, the flipped bit makes the settled flag high only
+  every fifth cycle, so a core-side load waits up to 4 core cycles longer. The
+  ring side captures at the same edges and can return a status value made
+  35 to 50 ns later. The snapshot age stays under about 57 ns against the
+  interface's ten ring cycles (100 ns), so the specification allows both.
+- Engine 90 (collar 5's access enable kept through reset) makes one extra
+  read of bank 5 at a stale address after a reset or a BIST pass. The write
+  enable is reset, so nothing is written, and the crossbar's reset select
+  pipeline never selects that word. Sign-off's proof reads the bank pins as
+  outputs once the macro is cut out, and its analysis of unused reads timed
+  out at 15 s.
+- Engine 91 (a slot count not reset) is reloaded with the incoming count at
+  fill word 1023 of each block, before that block's drain sends it.
+- Top 94 (collar 8's held write forced to 0) and top 109 (the output stage's
+  reset stuck inactive) stand as in the table above.
+
+A side-by-side simulation of the clean and mutated RTL on the same random
+traffic, resets, BIST passes and ring reads (a probe, not kept in the
+repository) saw no output differ for 90, 91, 94 and 109 over 3 to 6 million
+cycles, and for 17 only the newer status values above. The probe also missed
+four mutants that the bench catches (0, 10, 16 and 97), so it supports the
+reasoning but proves nothing.
+
+Weaknesses: the bench already has the twelve runs that sign-off allows, so a
+new test must go inside an existing run; the 100 ns status age limit is loose
+against the design's 57 ns, so faults in the status handshake's timing cannot
+be caught at the ports.

@@ -14,7 +14,7 @@ top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 (``route-t6``, ``flat-t6``), post-route-eco.rst (``eco-e12a``, ``eco-t6a``,
 ``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``), engine-e14.rst (``e14``), engine-e15.rst (``e15``),
 engine-eco-e15.rst (``eco-e15a`` to ``eco-e15k``), top-t7.rst (``route-t7a``,
-``route-t7``, ``flat-t7``, ``eco-t7``), top-t8.rst (``route-t8``, ``eco-t8``, ``flat-t8``), top-t9.rst (``eco-t9``, ``flat-t9``),
+``route-t7``, ``flat-t7``, ``eco-t7``), top-t8.rst (``route-t8``, ``eco-t8``, ``flat-t8``), top-t9.rst (``eco-t9``, ``flat-t9``), top-t10.rst (``eco-t10``, ``flat-t10``),
 top-inserted.rst and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
@@ -83,9 +83,11 @@ eco-e15f  ofec_engine   GDS           +6.4    0       -10.4 (FF)     0          
 eco-e15g  ofec_engine   GDS           +8.6    0       -18.0 (FF)     0          0        second pass; 4 clock pins       (n)
 eco-e15h  ofec_engine   GDS           +8.8    0       -18.5 (FF)     0          0        4 hold endpoints; release       (n)
 eco-e15j  ofec_engine   GDS           -8.2    -8.2    -0.65 (FF)     0          0        second pass, clock wires kept   (n)
-eco-e15k  ofec_engine   GDS           +8.4    0       +2.35 (FF)     0          0        VT swaps only; SIGNOFF PASS     (o)
 eco-t9    ofec_decoder  GDS           +43.2   0       +4.6 (scan)    0          0        11.14% hold buffers             (n)
 flat-t9   both          GDS           +13.5   0       -17.2 (FF)     n/a        n/a      skew 150.2 ps SS, 120.6 FF      (n)
+eco-e15k  ofec_engine   GDS           +8.4    0       +2.35 (FF)     0          0        VT swaps only; SIGNOFF PASS     (o)
+eco-t10   ofec_decoder  GDS           +37.8   0       +4.6 (scan)    0          0        SIGNOFF PASS; 11.14% hold bufs  (o)
+flat-t10  both          GDS           +13.2   0       +4.6 (FF)      n/a        n/a      skew 150.1 ps SS, 120.3 FF      (o)
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (i) ``eco-e12a`` and ``eco-t6a`` ran the ECO scripts of commit ``6ec07f3``
@@ -162,4 +164,6 @@ full (drc in a run of its own); ``flat-t9`` reads ``eco-t9`` and
 
 (o) ``eco-e15k`` is the threshold-voltage swap pass of
 ``flow/ofec_engine/eco_vt.tcl`` (commit that records it) on ``eco-e15j``,
-2 threads, read by sign-off in full with ``--record``.
+2 threads, read by sign-off in full with ``--record``. ``eco-t10`` is the
+top's ECO on ``route-t8`` with ``eco-e15k``'s views and GDS, read by sign-off
+in full with ``--record``; ``flat-t10`` reads ``eco-t10`` and ``eco-e15k``.

@@ -1,4 +1,18 @@
 name,figure,value
+ofec_decoder,bench_throughput_mbps,16000
+ofec_decoder,cell_area_um2,893.564
+ofec_decoder,core_area_um2,211994
+ofec_decoder,die_area_um2,214022
+ofec_decoder,excepted_endpoints,2084
+ofec_decoder,exceptions,17
+ofec_decoder,hold_slack_ns,0.004552
+ofec_decoder,max_delays_ns,51
+ofec_decoder,period_ns,1
+ofec_decoder,power_mw,338.303
+ofec_decoder,setup_slack_ns,0.037775
+ofec_decoder,synth_cells,2391
+ofec_decoder,timed_endpoints,6850
+ofec_decoder,wire_length_um,151635
 ofec_engine,bench_throughput_mbps,16000
 ofec_engine,cell_area_um2,5527.9
 ofec_engine,core_area_um2,28742.4

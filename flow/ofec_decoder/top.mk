@@ -115,9 +115,10 @@ top-bumps: top-floorplan
 
 # Layout picture of a saved stage, placed by default
 TOP_PICTURE_STAGE ?= 3_place
+TOP_PICTURE_RESULTS = $(if $(filter 6_final,$(TOP_PICTURE_STAGE)),$(TOP_RELEASE),$(TOP_RESULTS))
 .PHONY: top-picture
 top-picture:
-	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb PICTURE_DUMP=$(TOP_WORK)/picture_$(TOP_PICTURE_STAGE).txt \
+	PICTURE_ODB=$(TOP_PICTURE_RESULTS)/$(TOP_PICTURE_STAGE).odb PICTURE_DUMP=$(TOP_WORK)/picture_$(TOP_PICTURE_STAGE).txt \
 	    openroad -no_init -exit flow/ofec_decoder/picture.tcl
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/ofec_decoder/picture.py \
 	    -rd dump=$(TOP_WORK)/picture_$(TOP_PICTURE_STAGE).txt -rd bumps=$(TOP_REPORTS)/bumps.rpt \
