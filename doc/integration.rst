@@ -4,22 +4,22 @@ Integration notes
 
 One ``ofec_decoder`` decodes one coder-block stream at 16 Gb/s, and the DSP
 places thirty-two of them. Each is a hard macro of 384.048 by 557.28 um (run
-``route-t5``), built as a column of six copies of one hardened
+``eco-t10``), built as a column of six copies of one hardened
 ``ofec_engine`` with the top's logic in a strip at each end. The hand-off
 holds the block's GDS, LEF, Liberty, netlist, SPEF and SDC, the engine's
-abstracts and the scan chain definitions. The block is not signed off yet.
-What is still missing is listed under `Open items`_ at the end.
+abstracts and the scan chain definitions. Both levels pass sign-off, but the
+block is not released yet. What is still open is listed under `Open items`_
+at the end.
 
-Every measured figure below names its run. The top is run ``route-t5``,
-which was built from an empty build folder on the engine of run ``e11``.
-
-The release pair has since moved on: the engine of run ``e15`` and the top of
-run ``eco-t8`` (the top of ``route-t8`` through its post-route ECO stage, on
-``e15``'s views), which ``make views`` now writes. The pins, the outline, the
-bump array and the chains are the same in all these pairs. The clock
-insertion, the top's IR drop and the core-domain skew below were measured
-again on the release pair; the figures that still name ``route-t5`` or
-``e11`` were not, and the release pair's sign-off figures are in the README
+Every measured figure below names its run. The release pair is the engine
+of run ``eco-e15k`` and the top of run ``eco-t10``, which ``make views``
+writes. The engine is the routed ``e15`` after three post-route ECO passes,
+and the top is ``route-t8`` through its post-route ECO stage on the views and
+GDS of ``eco-e15k``. Flat timing of the pair is run ``flat-t10``. The pins,
+the outline, the bump array and the chains are the same as in the earlier
+pairs. Figures that name only ``route-t5`` or ``e11`` come from the last
+top built from an empty build folder, on the engine ``e11``, and were not
+measured again. The sign-off figures of the release pair are in the README
 and in ``runs/``.
 
 Placement
@@ -180,8 +180,8 @@ measured from these bumps, so the bumps must sit directly over it.
 =============================  ==================  ========================  ============
 level                          share of the limit  measured, VDD / VSS       run
 =============================  ==================  ========================  ============
-inside an engine               0.6%                met / 0.661% (missed)     ``e15``
-top, bumps to engine pins      1.8%                0.487% / 0.426%           ``eco-t8``
+inside an engine               0.6%                0.387% / 0.428%           ``eco-e15k``
+top, bumps to engine pins      1.8%                0.484% / 0.423%           ``eco-t10``
 block                          2.4%
 =============================  ==================  ========================  ============
 
@@ -203,7 +203,7 @@ insertion delay that the chip's tree must balance against.
 The insertion delays below are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin in the block's Liberty at SS
 and FF, for the rising edge. ``write_timing_model`` wrote them from the
-routed database of run ``eco-t8`` (``make views``), with the clocks
+routed database of run ``eco-t10`` (``make views``), with the clocks
 propagated from zero source latency. For ``tck`` the range spans both of
 its rising-edge arcs.
 
@@ -211,25 +211,28 @@ its rising-edge arcs.
 clock       period                    setup            SS insertion     FF insertion
                                       uncertainty      min to max (ps)  min to max (ps)
 ==========  ========================  ===============  ===============  ===============
-core_clk    1.0 ns in func and bist,  30 ps, 300 ps    362.7 to 385.5   245.8 to 262.1
+core_clk    1.0 ns in func and bist,  30 ps, 300 ps    363.0 to 385.8   246.0 to 262.2
             10 ns in the scan modes   in scan
-ring_clk    10 ns                     300 ps           223.0 to 473.7   163.7 to 347.7
-tck         40 ns                     1.2 ns           122.5 to 164.3   77.7 to 92.1
+ring_clk    10 ns                     300 ps           223.0 to 474.7   163.7 to 348.4
+tck         40 ns                     1.2 ns           122.7 to 164.3   77.9 to 92.2
 ==========  ========================  ===============  ===============  ===============
 
 Hold uncertainty is 10 ps on every clock. The Liberty files also give the
 falling edge, and for ``tck`` the arcs through the inverted branch that
 clocks its falling-edge registers. In ``route-t5``'s Liberty one figure
-stood apart, the falling-edge maximum of ``core_clk`` at SS (1,025.8 ps);
-in ``eco-t8``'s it reads 407.1 ps. The block's
-core-domain registers take data on the rising edge, and only the lockup
-latches on the scan chains open on the falling edge.
+stood apart, the falling-edge maximum of ``core_clk`` at SS (1,025.8 ps).
+In ``eco-t10``'s it reads 407.3 ps. The block's core-domain registers take
+data on the rising edge, and only the lockup latches on the scan chains open
+on the falling edge.
 
 Note that these figures come from the top's timing model, which times the
-six engines by their views. Flat timing of both levels (run ``flat-t8``)
-puts 150.2 ps at SS and 120.0 ps at FF between the earliest and the latest
+six engines by their views. Flat timing of both levels (run ``flat-t10``)
+puts 150.1 ps at SS and 120.3 ps at FF between the earliest and the latest
 sink of the whole core domain, against the specification's 100 ps
-(``flat-t5``: 415.1 ps and 288.4 ps); the spread is the engine's own.
+(``flat-t5``: 415.1 ps and 288.4 ps). The spread is the engine's own. The
+earliest sinks are an engine's Chase magnitude registers and the latest its
+collars' compare registers, and the top's registers (722 to 764 ps at SS)
+lie between them.
 
 Resets
 ======
@@ -459,7 +462,9 @@ the polarity changes at every flop. A chain of odd length gives
 element.
 
 The chains of run ``route-t5`` on engine ``e11`` are listed below, with
-33,902 flops in all. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+33,902 flops in all. Those of ``eco-t10`` on ``eco-e15k`` have the same
+length, engine segment, latches and polarity in every chain. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``.
 
 =====  =====  ============  ==========  =========  =======  ========
 chain  flops  bottom strip  per engine  top strip  latches  inverted
@@ -493,8 +498,9 @@ lists its flops and latches from ``scan_in`` to ``scan_out`` with their clock
 edge, polarity, cell and instance. The DEF gives the same order, without the
 edges and polarities. ``make scan-definitions-check`` shifts a pattern
 through the final netlists of both levels and compares every chain with the
-definitions. On ``route-t5`` and ``e11``, and again on ``eco-t8`` and ``e15``,
-it found no difference, and all 16 chains shifted the pattern exactly.
+definitions. On ``route-t5`` and ``e11``, and again on ``eco-t10`` and
+``eco-e15k``, it found no difference, and all 16 chains shifted the pattern
+exactly.
 
 Memory BIST procedure
 ---------------------
@@ -542,10 +548,10 @@ starts one. The status keeps its value after the request is cleared and
 until the next pass starts. Polling in step 6 may start right after step 3
 instead of waiting, since the status reads busy and nothing else while the
 pass runs. The hand-off bench polls that way, and on the final netlists of
-runs ``route-t5`` and ``e11``, and again of ``eco-t8`` and ``e15``, it read
-done 17.0 us after it set the request; on ``eco-t8`` and ``e15`` the clean
-banks passed and all eight stuck cells were reported at their engine, bank
-and row.
+runs ``route-t5`` and ``e11``, and again of ``eco-t10`` and ``eco-e15k``,
+it read done 17.0 us after it set the request. On ``eco-t10`` and
+``eco-e15k`` the clean banks passed and all eight stuck cells were reported
+at their engine, bank and row.
 
 Duration
 ~~~~~~~~
@@ -564,8 +570,8 @@ total for six engines               15,438
 ==================================  ===============
 
 ``dm_ready`` falls about four cycles after Update-DR and stays low for
-15,441 cycles, as the RTL testbench and the final-netlist run on
-``route-t5`` and ``e11`` both measure.
+15,441 cycles, as the RTL testbench and the final-netlist runs on
+``route-t5`` with ``e11`` and on ``eco-t10`` with ``eco-e15k`` measure.
 
 Result registers
 ~~~~~~~~~~~~~~~~
@@ -627,7 +633,8 @@ It writes both netlists from the databases, runs the cases below with two
 simulations at a time, and then its two negative tests. On the engine of
 run ``e11`` and the top of run ``route-t5`` it took seven minutes from an
 empty build folder, most of them for the netlists and the two simulation
-builds, and gave these results.
+builds, and gave these results. On ``eco-t10`` and ``eco-e15k`` it gave the
+same results.
 
 =======================================  =========  ======
 stuck bit (engine, bank, row, bit)       status     result
@@ -652,16 +659,17 @@ routed databases that sign-off judges into ``build/views``, and then checks
 that none is missing or empty, that every SDC stands alone and that the
 block GDS holds the engine's layout. On ``route-t5`` and ``e11`` it wrote 28
 files, and the block GDS places the engine six times with its 450,488
-shapes; on ``eco-t8`` and ``e15``, 28 files and 462,509 shapes. The scan chain definitions come from ``make scan-definitions`` (see
-`Scan`_), and the BIST simulation of the final netlists from ``make
-bist-handoff`` (see `Final-netlist simulation`_).
+shapes. On ``eco-t10`` and ``eco-e15k`` it wrote 28 files, and the engine
+has 441,792 shapes. The scan chain definitions come from ``make
+scan-definitions`` (see `Scan`_), and the BIST simulation of the final
+netlists from ``make bist-handoff`` (see `Final-netlist simulation`_).
 
 Open items
 ==========
 
-The table lists what the runs have left open, in brief. The sign-off misses
-among them also stand in the sign-off pending list with their figures, and
-the run records hold the detail.
+The table lists what the runs have left open, in brief. Every miss in it
+also stands in the sign-off pending list with its figure, and the run
+records hold the detail.
 
 .. list-table::
    :header-rows: 1
@@ -680,51 +688,33 @@ the run records hold the detail.
      - the project's own, not the G.709.6 interleave
      - interoperable line format
      - *Design review*, S1
-   * - engine hold at FF
-     - -14.7 ps at 90 endpoints: the late port register ``in_data[4]`` and the banks' write data
-     - 0
-     - ``e15``
-   * - engine port registers from the mean clock arrival
-     - 11 of 196 registers, up to 80.6 ps (``in_data[0]`` to ``in_data[10]`` on one leaf)
-     - 50 ps
-     - ``e15``
-   * - engine clock slew at TT
-     - 11 pins, worst 99.8 ps at collar 5's read registers
-     - 60 ps
-     - ``e15``
-   * - engine data slew
-     - 6 pins, worst 536 ps at SS
-     - 320 ps
-     - ``e15``
-   * - engine static IR drop, VSS
-     - 0.661%
-     - 0.6%
-     - ``e15``
-   * - flat hold at FF, every mode
-     - -14.3 ps at 438 endpoints, all within the engines (73 in each, the engine's own misses); none between the levels
-     - 0
-     - ``flat-t8``
    * - skew across the core domain
-     - 150.2 ps at SS, 120.0 ps at FF (the engine's register spread)
+     - 150.1 ps at SS, 120.3 ps at FF (the engine's register spread)
      - 100 ps
-     - ``flat-t8``
-   * - scan wiring of the block
-     - 6.13% of the routed length (the engine's own 5.40%)
-     - under 5%
-     - ``eco-t8``
+     - ``flat-t10``
+   * - engine register clock arrivals
+     - 395.6 to 540.4 ps at SS, a spread of 144.8 ps with 72.8% of the
+       registers in a 50 ps band, and 106.0 ps at FF
+     - 50 ps (the plan's share)
+     - ``eco-e15k``
    * - top hold buffers
-     - 11.79% of the top's own cell area
+     - 11.14% of the top's own cell area (1,321 buffers, 99.5 of 893.6 um2)
      - under 8%
-     - ``eco-t8``
+     - ``eco-t10``
+   * - scan wiring of the block
+     - 6.14% of the routed length (the engine's own 5.41%)
+     - under 5%
+     - ``eco-t10`` with ``eco-e15k``
    * - surviving mutants
-     - six, three at each level (the limit is met)
+     - five, three in the engine and two in the top (the limit is met)
      - 26 of 30 and 14 of 20 control mutants caught
-     - ``make mutants``
+     - sign-off of ``eco-e15k`` and ``eco-t10``
 
-The top's own sign-off on the release pair (``eco-t8``) meets every check
-but the engine's: setup and hold in every mode, clock slew, slew, routing,
-drc, lvs and its IR drop. What is left lies inside the engine, and only the
-engine's own sign-off and flat timing show it; the block's Liberty, which
-times the engines by their views, does not. DRC of the top ran on 437 of
-the die's 2,184 windows (``eco-t8``), and that of the engine on 67 of 333
-(``e15``).
+Both levels pass sign-off on the release pair, the top with its ``levels``
+check reading the engine's pass. Setup and hold meet in every mode, and so
+do port skew, clock slew, slew, routing, drc, lvs and IR drop. What is left
+lies outside sign-off's checks. The core-domain skew shows only in flat
+timing, because the block's Liberty times the engines by their views. DRC
+of the top ran on 437 of the die's 2,184 windows (``eco-t10``), and that of
+the engine on 67 of 333 (``eco-e15k``). Release 1.0 is not made, because the
+full ``make signoff`` from a clean checkout has not been run to its end.

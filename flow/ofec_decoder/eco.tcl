@@ -129,6 +129,85 @@ read_edited_parasitics $spef [changed_nets $block $masters $locations $net_pins]
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# Surplus hold buffers
+# With ECO_HOLD_TRIM (ps), a hold buffer whose path keeps that much hold slack beyond the buffer's
+# own delay is taken out, its loads going to its input net, and put back when the estimated net
+# leaves less than the margin. The flow's repair at clock tree and global route inserted most of
+# eco-t10's 1,321 hold buffers on estimates, and 799 of them had such a surplus in sign-off's scan
+# shift mode at FF; the repair below adds buffers again wherever the routed wires need them.
+proc min_arrival {pin} {
+    return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+proc hold_surplus {name} {
+    set output [get_pins $name/Y]
+    if {[catch {set delay [expr {[min_arrival $output] - [min_arrival [get_pins $name/A]]}]}]} { return -1e9 }
+    set slack [get_property $output slack_min]
+    if {$slack > 1e6 || $delay > 1e6} { return -1e9 }
+    return [expr {$slack - $delay}]
+}
+if {[info exists ::env(ECO_HOLD_TRIM)] && $::env(ECO_HOLD_TRIM) ne ""} {
+    set trim_margin $::env(ECO_HOLD_TRIM)
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^hold[0-9]+$} $name]} continue
+        if {[llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} continue
+        set surplus [hold_surplus $name]
+        if {$surplus >= $trim_margin} { lappend candidates [list $name $surplus] }
+    }
+    set trimmed 0
+    set restored 0
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set name [lindex $candidate 0]
+        if {[hold_surplus $name] < $trim_margin} continue
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        set output_name [$output_net getName]
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        odb::dbInst_destroy $inst
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        odb::dbNet_destroy $output_net
+        est::estimate_parasitic_net [get_nets [$input_net getName]]
+        set worst 1e9
+        foreach iterm $loads {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {min($worst, [get_property $pin slack_min])}]
+        }
+        if {$worst >= $trim_margin} {
+            incr trimmed
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        set output_net [odb::dbNet_create $block $output_name]
+        [$inst findITerm A] connect $input_net
+        [$inst findITerm Y] connect $output_net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output_net
+        }
+        est::estimate_parasitic_net [get_nets [$input_net getName]]
+        est::estimate_parasitic_net [get_nets $output_name]
+        incr restored
+    }
+    puts "ECO: [llength $candidates] hold buffers with [format %.0f $trim_margin] ps of surplus, $trimmed taken out, $restored put back"
+    # The estimator keeps state for the deleted nets, and repair_design then stops on it (EST-0104).
+    read_edited_parasitics $spef [changed_nets $block $masters $locations $net_pins]
+    report_worst_slack -min
+}
+
 # Timing repairs
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal

@@ -59,7 +59,9 @@ top-segments-break:
 
 # Post-route ECO in a flow variant of its own, then fill, reports and GDS. Its result is the
 # release, which sign-off, the views and the own checks use.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/eco
+# A trial runs in a variant of its own (TOP_ECO_VARIANT=...).
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/$(TOP_ECO_VARIANT)
 TOP_RELEASE = $(TOP_ECO_RESULTS)
 TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=45
 .PHONY: top-eco
@@ -72,10 +74,10 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ofec_decoder/eco
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_base.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ofec_decoder/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/ofec_decoder/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    $(TOP_ECO_MARGINS)
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds ENGINE_GDS=$(wildcard $(ENGINE_RELEASE)/6_final.gds)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-finish do-gds ENGINE_GDS=$(wildcard $(ENGINE_RELEASE)/6_final.gds)
 
 # Engine scan segments, traced from the engine database that the views come from
 ENGINE_SCAN_ODB ?= $(ENGINE_ABSTRACT_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb

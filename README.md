@@ -75,8 +75,8 @@ changed it since, each with its reason from the top's gate-level runs.
 | scan wiring, engine / block | under 5% | 5.41% / 6.14% of routed length, not met | `eco-e15k`, `eco-t10` |
 | scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `eco-t10` with `eco-e15k` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `eco-t8` with `e15` |
-| BIST power against the workload | less | 23.9 mW against 96.0 mW | `own-p1`, again on `e11` |
+| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `eco-t10` with `eco-e15k` |
+| BIST power against the workload | less | 23.9 mW against 96.0 mW of bank accesses; the engines in all, 229 mW against 341 mW at TT | `own-p1`, again on `eco-e15k` |
 | engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.387% / 0.428% (sign-off; `e15`: VSS 0.661%) | `eco-e15k` |
 | top routing rules and drc | none | 0; drc pass | `eco-t10` |
 | top static IR drop, VDD / VSS | 1.8% | 0.484% / 0.423% (sign-off) | `eco-t10` |
@@ -111,9 +111,13 @@ Open:
   (`flat-t10`): the engine's own register spread (144.8 ps at SS, from the
   Chase magnitude registers to the collars' compare registers) against the
   plan's 50 ps. Closing it needs a new clock tree in the engine.
-- Hold buffers are 11.14% of the top's own cell area against 8%, and the scan
-  wiring is 6.14% of the block and 5.41% of the engine against 5%. The
-  engine's scan pins are not yet aligned between engines.
+- Hold buffers are 11.14% of the top's own cell area against 8% (`eco-t10`):
+  656 on strings from the block's input ports (49.1 um2) and 572 at scan
+  inputs (42.2 um2), most of them where the input stage's chain hops between
+  its entries' gated clock domains. Ordering that chain by clock domain at
+  placement is the next step. The scan wiring is 6.14% of the block and 5.41%
+  of the engine against 5%, and the engine's scan pins are not yet aligned
+  between engines.
 - Release 1.0 is not made: the full `make signoff` from a clean checkout
   (the engine with its three ECO passes, the top and its ECO, then both
   sign-off runs) takes longer than one session on this machine and has not
