@@ -14,7 +14,7 @@ top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 (``route-t6``, ``flat-t6``), post-route-eco.rst (``eco-e12a``, ``eco-t6a``,
 ``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``), engine-e14.rst (``e14``), engine-e15.rst (``e15``),
 engine-eco-e15.rst (``eco-e15a`` to ``eco-e15k``), top-t7.rst (``route-t7a``,
-``route-t7``, ``flat-t7``, ``eco-t7``), top-t8.rst (``route-t8``, ``eco-t8``, ``flat-t8``), top-t9.rst (``eco-t9``, ``flat-t9``), top-t10.rst (``eco-t10``, ``flat-t10``),
+``route-t7``, ``flat-t7``, ``eco-t7``), top-t8.rst (``route-t8``, ``eco-t8``, ``flat-t8``), top-t9.rst (``eco-t9``, ``flat-t9``), top-t10.rst (``eco-t10``, ``flat-t10``, ``eco-t11``, ``eco-t12``),
 top-inserted.rst and mutants.rst.
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
@@ -88,6 +88,8 @@ flat-t9   both          GDS           +13.5   0       -17.2 (FF)     n/a        
 eco-e15k  ofec_engine   GDS           +8.4    0       +2.35 (FF)     0          0        VT swaps only; SIGNOFF PASS     (o)
 eco-t10   ofec_decoder  GDS           +37.8   0       +4.6 (scan)    0          0        SIGNOFF PASS; 11.14% hold bufs  (o)
 flat-t10  both          GDS           +13.2   0       +4.6 (FF)      n/a        n/a      skew 150.1 ps SS, 120.3 FF      (o)
+eco-t11   ofec_decoder  ECO           +12.4   0       +4.2 (ECO)     0          0        8.45% hold buffers, trim 6 ps   (o)
+eco-t12   ofec_decoder  ECO           +19.1   0       +1.7 (ECO)     0          0        7.67% hold buffers, trim 4 ps   (o)
 ========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (i) ``eco-e12a`` and ``eco-t6a`` ran the ECO scripts of commit ``6ec07f3``
@@ -166,4 +168,6 @@ full (drc in a run of its own); ``flat-t9`` reads ``eco-t9`` and
 ``flow/ofec_engine/eco_vt.tcl`` (commit that records it) on ``eco-e15j``,
 2 threads, read by sign-off in full with ``--record``. ``eco-t10`` is the
 top's ECO on ``route-t8`` with ``eco-e15k``'s views and GDS, read by sign-off
-in full with ``--record``; ``flat-t10`` reads ``eco-t10`` and ``eco-e15k``.
+in full with ``--record``; ``flat-t10`` reads ``eco-t10`` and ``eco-e15k``. ``eco-t11`` and ``eco-t12`` are
+the same ECO with surplus hold buffers taken out, given by the ECO's own
+closing reading and not read by sign-off.

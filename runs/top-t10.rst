@@ -57,3 +57,29 @@ Every session still fails on the core-domain skew: the earliest sinks are
 the engines' Chase magnitude registers (711 ps at SS) and the latest the
 collars' compare registers (862 ps), the engine's own register spread of
 144.8 ps. The top's registers lie at 722 to 764 ps, within that range.
+
+eco-t11 and eco-t12: surplus hold buffers taken out
+===================================================
+
+Most of ``eco-t10``'s 1,321 hold buffers were inserted by the flow's repair
+at clock tree and global route, on estimates. Read on sign-off's scan shift
+mode at FF, 799 of them had more hold slack through them than their own
+delay plus 6 ps. With ``ECO_HOLD_TRIM`` the top's ECO takes out every hold
+buffer whose surplus is at least that margin, one at a time with the
+estimated net checked, before its own repairs. Both trials ran the ECO on
+``route-t8`` with ``eco-e15k``'s views at 8 threads, in variants of their
+own (``TOP_ECO_VARIANT``).
+
+===========================  ==================  ==================  ==================
+figure                       ``eco-t10``         ``eco-t11``         ``eco-t12``
+===========================  ==================  ==================  ==================
+trim margin, hold margin     none, 6 ps          6 ps, 6 ps          4 ps, 4 ps
+hold buffers taken out       0                   360 (3 put back)    403
+ECO closing setup / hold     +37.8 / +4.6 ps     +12.4 / +4.2 ps     +19.1 / +1.7 ps
+hold buffers (top-targets)   11.14%, 1,321       8.45%, 961          7.67%, 877
+===========================  ==================  ==================  ==================
+
+``eco-t12`` meets the hold-buffer target by the project's own check, but
+neither trial has been read by sign-off, drc or flat timing, so ``eco-t10``
+stays the top's release. The ECO figures are its own extraction's, which
+read ``eco-t10``'s hold about 0.1 ps above sign-off.

@@ -114,8 +114,9 @@ Open:
 - Hold buffers are 11.14% of the top's own cell area against 8% (`eco-t10`):
   656 on strings from the block's input ports (49.1 um2) and 572 at scan
   inputs (42.2 um2), most of them where the input stage's chain hops between
-  its entries' gated clock domains. Ordering that chain by clock domain at
-  placement is the next step. The scan wiring is 6.14% of the block and 5.41%
+  its entries' gated clock domains. Most were inserted on estimates before
+  routing: the trial `eco-t12`, which takes surplus ones out in the ECO,
+  reads 7.67% but has not been through sign-off (`runs/top-t10.rst`). The scan wiring is 6.14% of the block and 5.41%
   of the engine against 5%, and the engine's scan pins are not yet aligned
   between engines.
 - Release 1.0 is not made: the full `make signoff` from a clean checkout
