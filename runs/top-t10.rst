@@ -82,4 +82,4 @@ hold buffers (top-targets)   11.14%, 1,321       8.45%, 961          7.67%, 877
 ``eco-t12`` meets the hold-buffer target by the project's own check, but
 neither trial has been read by sign-off, drc or flat timing, so ``eco-t10``
 stays the top's release. The ECO figures are its own extraction's, which
-read ``eco-t10``'s hold about 0.1 ps above sign-off.
+read ``eco-t10``'s hold as sign-off did (+4.6 ps).
