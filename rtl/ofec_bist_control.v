@@ -2,6 +2,8 @@
 // framing, then starts each engine's March test in turn, 0 to 5, and keeps the
 // first failure of the pass. A falling run request aborts the pass. Done or
 // aborted, the engines and framing are cleared again before traffic resumes.
+// The result of the last pass is kept through a core reset, which clears only
+// result_valid, so the result never moves while the TAP may read it.
 
 module ofec_bist_control (
     input  wire        clk,
@@ -15,6 +17,7 @@ module ofec_bist_control (
     output wire        pass_start,
     output reg         clear,
     output reg         busy,
+    output reg         result_valid,
     output reg         done,
     output reg         fail,
     output reg  [2:0]  fail_engine,
@@ -137,29 +140,36 @@ module ofec_bist_control (
         end
     end
 
-    // status, kept until the next pass starts
+    // Status. A core reset clears only result_valid, which a pass's start
+    // sets. The result has no reset and changes only as a pass starts, with
+    // busy rising, and while busy is high, so a core reset never moves it
+    // under a TAP capture.
     always @(posedge clk) begin
         if (!rst_n) begin
-            done <= 1'b0;
-            fail <= 1'b0;
-            fail_engine <= 3'd0;
-            fail_bank <= 4'd0;
-            fail_address <= 8'd0;
+            result_valid <= 1'b0;
         end else if (pass_start) begin
-            done <= 1'b0;
-            fail <= 1'b0;
-            fail_engine <= 3'd0;
-            fail_bank <= 4'd0;
-            fail_address <= 8'd0;
-        end else if (result_ready && run) begin
-            if (last_engine) begin
-                done <= 1'b1;
-            end
-            if (selected_fail && !fail) begin
-                fail <= 1'b1;
-                fail_engine <= engine;
-                fail_bank <= selected_bank;
-                fail_address <= selected_address;
+            result_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (pass_start) begin
+                done <= 1'b0;
+                fail <= 1'b0;
+                fail_engine <= 3'd0;
+                fail_bank <= 4'd0;
+                fail_address <= 8'd0;
+            end else if (result_ready && run) begin
+                if (last_engine) begin
+                    done <= 1'b1;
+                end
+                if (selected_fail && !fail) begin
+                    fail <= 1'b1;
+                    fail_engine <= engine;
+                    fail_bank <= selected_bank;
+                    fail_address <= selected_address;
+                end
             end
         end
     end

@@ -149,6 +149,7 @@ module ofec_decoder (
     // TAP and BIST controller
     wire       run_request;
     wire       run_core;
+    wire       bist_result_valid;
     wire       bist_done_status;
     wire       bist_fail_status;
     wire [2:0] bist_fail_engine;
@@ -163,6 +164,7 @@ module ofec_decoder (
         .tdo          (tdo),
         .run_request  (run_request),
         .bist_busy    (bist_busy),
+        .bist_valid   (bist_result_valid),
         .bist_done    (bist_done_status),
         .bist_fail    (bist_fail_status),
         .bist_engine  (bist_fail_engine),
@@ -197,6 +199,7 @@ module ofec_decoder (
         .pass_start     (bist_pass_start),
         .clear          (bist_clear),
         .busy           (bist_busy),
+        .result_valid   (bist_result_valid),
         .done           (bist_done_status),
         .fail           (bist_fail_status),
         .fail_engine    (bist_fail_engine),

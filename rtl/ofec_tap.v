@@ -12,6 +12,7 @@ module ofec_tap (
     output reg        tdo,
     output reg        run_request,
     input  wire       bist_busy,
+    input  wire       bist_valid,
     input  wire       bist_done,
     input  wire       bist_fail,
     input  wire [2:0] bist_engine,
@@ -105,7 +106,11 @@ module ofec_tap (
     wire select_status = (instruction == BIST_STATUS);
 
     // BIST status from the core domain
+    // The result changes only as a pass starts and while busy is high, and a
+    // core reset clears only its valid flag. It is read directly only while
+    // the synchronized busy is low and the synchronized valid flag is high.
     wire busy_synchronized;
+    wire valid_synchronized;
 
     ofec_sync_bit u_sync_busy (
         .clk      (tck),
@@ -114,10 +119,16 @@ module ofec_tap (
         .data_out (busy_synchronized)
     );
 
-    // Done, fail and the failure fields only change while the core is busy, so
-    // they are read directly once busy has gone low on this side.
+    ofec_sync_bit u_sync_valid (
+        .clk      (tck),
+        .rst_n    (1'b1),
+        .data_in  (bist_valid),
+        .data_out (valid_synchronized)
+    );
+
     wire [16:0] result = {bist_address, bist_bank, bist_engine, bist_fail, bist_done};
-    wire [17:0] status = {busy_synchronized ? 17'd0 : result, busy_synchronized};
+    wire        result_readable = valid_synchronized & ~busy_synchronized;
+    wire [17:0] status = {result_readable ? result : 17'd0, busy_synchronized};
 
     // data registers
     reg [31:0] data_shift;

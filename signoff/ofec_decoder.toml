@@ -113,9 +113,14 @@ from = ["u_bist_control.busy*"]
 reason = "BIST busy enters the TCK domain through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.result_valid*"]
+reason = "the BIST result's valid flag enters the TCK domain through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_bist_control.done*", "u_bist_control.fail*"]
-reason = "the BIST results change only while busy is high, and the TAP reads them once the synchronized busy is low"
+reason = "the BIST results have no reset and change only as busy rises at a pass's start and while busy is high. A core reset clears only their valid flag, and the TAP reads them only while its synchronized busy is low and its synchronized valid flag is high"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -105,8 +105,8 @@ module ofec_bist_fault_tb;
 
   // Watchdog
   initial begin
-    #60_000;
-    fail("watchdog: no verdict within 60 us");
+    #100_000;
+    fail("watchdog: no verdict within 100 us");
   end
 
   // TAP moves, least significant bit first
@@ -147,6 +147,51 @@ module ofec_bist_fault_tb;
     end
     tap_move(1'b1);
     tap_move(1'b0);
+  endtask
+
+  // BIST_STATUS read with core_rst_n falling at offset ns from the capture edge
+  task automatic tap_status_across_reset(real offset, output logic [17:0] result);
+    logic sample;
+    result = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    @(negedge tck);
+    tms = 1'b0;
+    if (offset < 0.0) begin
+      #(20.0 + offset) core_rst_n = 1'b0;
+      @(posedge tck);
+    end else begin
+      @(posedge tck);
+      #(offset) core_rst_n = 1'b0;
+    end
+    for (int i = 0; i < 18; i++) begin
+      tap_step(i == 17, 1'b0, sample);
+      result[i] = sample;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Release the core reset and run a pass again
+  task automatic reset_and_rerun(logic [17:0] expected);
+    logic [17:0] result;
+    logic [17:0] status;
+    int polls;
+    repeat (20) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    wait (dm_ready === 1'b1);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 18'h1, result);
+    tap_ir(IR_BIST_STATUS);
+    polls = 0;
+    do begin
+      tap_dr(18, 18'h0, status);
+      polls++;
+      if (polls > 40)
+        fail($sformatf("no done after %0d polls of the second pass, status %05h", polls, status));
+    end while (!(status[1] && !status[0]));
+    if (status !== expected)
+      fail($sformatf("status %05h after the second pass, expected %05h", status, expected));
   endtask
 
   // Run
@@ -202,6 +247,28 @@ module ofec_bist_fault_tb;
     tap_dr(18, 18'h0, status);
     if (status !== expected)
       fail($sformatf("status %05h after the request was cleared, expected %05h", status, expected));
+
+    // A core reset that falls within a core cycle of a BIST_STATUS capture
+    // must not decide what the capture takes, since in silicon each capture
+    // flop could then take the old or the new value. The same capture, with
+    // the reset falling 0.9 ns before the edge and 0.3 ns after it, must read
+    // the same status.
+    tap_status_across_reset(-0.9, status);
+    reset_and_rerun(expected);
+    tap_status_across_reset(0.3, result);
+    if (status !== result)
+      fail($sformatf("status %05h with the core reset before the capture, %05h with it after",
+                     status, result));
+    if (status !== expected && status !== 18'h0)
+      fail($sformatf("status %05h across a core reset, expected %05h or 00000", status, expected));
+
+    // The status reads cleared once the reset is through
+    repeat (20) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    wait (dm_ready === 1'b1);
+    tap_dr(18, 18'h0, status);
+    if (status !== 18'h0)
+      fail($sformatf("status %05h after a core reset, expected 00000", status));
 
     passed = 1'b1;
     $finish;

@@ -10,6 +10,7 @@ module tap_tb;
     reg        tdi = 1'b0;
     reg        test_mode = 1'b0;
     reg        bist_busy = 1'b0;
+    reg        bist_valid = 1'b1;
     reg        bist_done = 1'b0;
     reg        bist_fail = 1'b0;
     reg  [2:0] bist_engine = 3'd0;
@@ -35,6 +36,7 @@ module tap_tb;
         .tdo          (tdo),
         .run_request  (run_request),
         .bist_busy    (bist_busy),
+        .bist_valid   (bist_valid),
         .bist_done    (bist_done),
         .bist_fail    (bist_fail),
         .bist_engine  (bist_engine),
