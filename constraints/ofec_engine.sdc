@@ -18,31 +18,25 @@ set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # Mode settings
-# The BIST select registers are the sequencer's issue flag, the request taken at the edge, and the
-# collars' access and sample flags, which synthesis merges into one flop. Their flops drive QN, so a
-# register value of 1 is a case value of 0.
-set bist_issue [get_pins {bist_sequencer.issued$*/QN}]
-set bist_request [get_pins {bist_request$*/QN}]
-set bist_access [get_pins {collars*.collar.bist_access$*/QN}]
-set bist_sample [get_pins {collars*.collar.bist_sampled$*/QN}]
 if {$mode eq "func"} {
     # Functional traffic: scan and clock-gate test enables are held off.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 
-    # No BIST runs, so the collars take only the step's accesses and reads.
-    set_case_analysis 1 $bist_issue
-    set_case_analysis 1 $bist_access
-    set_case_analysis 1 $bist_sample
+    # No BIST runs in this mode, so the BIST select registers hold 0 throughout: the sequencer's
+    # issue flag and the collars' access and sample flags, which synthesis merges into one flop.
+    # A core reset clears them, they rise only after bist_start, and the top clears the engines
+    # with a core reset at both ends of a pass; bist mode times them switching. Their flops drive
+    # QN, so a register value of 0 is a case value of 1.
+    set_case_analysis 1 [get_pins {bist_sequencer.issued$*/QN}]
+    set_case_analysis 1 [get_pins {collars*.collar.bist_access$*/QN}]
+    set_case_analysis 1 [get_pins {collars*.collar.bist_sampled$*/QN}]
 } elseif {$mode eq "bist"} {
-    # Memory test runs at speed with scan off, like func.
+    # Memory test runs at speed with scan off, like func. Only the scan ports stay constant through
+    # a pass: the BIST select registers switch at its first and last cycles, so they are left free
+    # and their paths into the collars and banks are timed at the core clock.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-
-    # The March test owns the collars: requested, issuing and driving every bank's pins.
-    set_case_analysis 0 $bist_request
-    set_case_analysis 0 $bist_issue
-    set_case_analysis 0 $bist_access
 } elseif {$mode eq "scan_shift"} {
     # Shift: the tester holds test_mode, which opens every clock gate, and scan_en high.
     set_case_analysis 1 [get_ports test_mode]

@@ -54,8 +54,9 @@ ENGINE_ECO_MARGINS ?= $(ENGINE_ECO_PASS1)
 # Pass 1 (variant eco, eco-e15h) re-drives the late port leaf, splits slow clock leaves by place,
 # moves the driver on sign-off's worst VSS node and repairs slew and hold, routing every wire again.
 # Pass 2 (eco2, eco-e15j) repairs the hold misses that pass 1's new wires leave, with the unchanged
-# clock nets' wires kept. Pass 3 (eco3, eco-e15k) only swaps threshold voltages, so no wire moves,
-# for the two port paths that pass 2's new wires left.
+# clock nets' wires kept. Pass 3 (eco3) only swaps threshold voltages, so no wire moves, for what
+# pass 2's new wires left. Passes 1 and 2 time func; pass 3 times bist, which holds no register and
+# so times every path of func and the BIST select registers' paths as well.
 ENGINE_SIGNOFF_BASE = $(BUILD)/signoff/engine-base
 ENGINE_SIGNOFF_ECO = $(BUILD)/signoff/engine-eco
 ENGINE_SIGNOFF_ECO2 = $(BUILD)/signoff/engine-eco2
@@ -67,7 +68,7 @@ ENGINE_ECO_PASS1 = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=8 ECO_C
 ENGINE_ECO_PASS2 = ECO_SLEW_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=1000 \
     ECO_CLOCK_RESIZE_STEPS=1 ECO_PORT_BAND=1000 ECO_PORT_REACH=30 ECO_CLOCK_CLUSTER=0 ECO_LEAF_BAND=0 \
     ECO_LEAF_REACH=25 ECO_PORT_LEAVES=0 ECO_ROUTE=signal ECO_SPEF_DIR=$(ENGINE_SIGNOFF_ECO)/parasitics
-ENGINE_ECO_PASS3 = ECO_VT_MODE=func ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_VT_MAX_SWAPS=80 \
+ENGINE_ECO_PASS3 = ECO_VT_MODE=bist ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_VT_MAX_SWAPS=80 \
     ECO_SPEF_DIR=$(ENGINE_SIGNOFF_ECO2)/parasitics
 ENGINE_RELEASE_VARIANT = eco3
 ENGINE_RELEASE = $(ENGINE_WORK)/results/asap7/ofec_engine/$(ENGINE_RELEASE_VARIANT)

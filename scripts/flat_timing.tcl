@@ -76,11 +76,10 @@ if {$propagated} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Inside each engine the BIST select registers are held as the engine's constraints hold them in
-# this mode, so that flat timing sees the paths that the engine is signed off with.
+# Inside each engine the BIST select registers are held in func as the engine's constraints hold
+# them, since no BIST pass runs in that mode; in bist they switch and are timed.
 set holds {
     func {1 {bist_sequencer.issued$*/QN collars*.collar.bist_access$*/QN collars*.collar.bist_sampled$*/QN}}
-    bist {0 {bist_request$*/QN bist_sequencer.issued$*/QN collars*.collar.bist_access$*/QN}}
 }
 if {[dict exists $holds $mode]} {
     lassign [dict get $holds $mode] value patterns
