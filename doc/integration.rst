@@ -530,9 +530,9 @@ step   scan                         shifted in  effect
        ``tck`` with ``tms`` high,               selected and the run request cleared
        then ``tms`` 0
 2      IR 4 bits                    ``1000``    selects BIST_CTRL
-3      DR 1 bit                     1           sets the run request at Update-DR. The
-                                                pass starts within five ``core_clk``
-                                                cycles
+3      DR 1 bit                     1           sets the run request at Update-DR, which
+                                                starts the pass and lowers ``dm_ready``
+                                                (see *Ports and registers*, Memory BIST)
 4      wait in Run-Test/Idle        none        at least 400 ``tck`` cycles (16 us at
                                                 25 MHz)
 5      IR 4 bits                    ``1001``    selects BIST_STATUS
@@ -569,8 +569,8 @@ clearing again at the end           8
 total for six engines               15,438
 ==================================  ===============
 
-``dm_ready`` falls about four cycles after Update-DR and stays low for
-15,441 cycles, as the RTL testbench and the final-netlist runs on
+``dm_ready`` falls as the pass starts (step 3) and stays low for 15,441
+cycles, as the RTL testbench and the final-netlist runs on
 ``route-t5`` with ``e11`` and on ``eco-t10`` with ``eco-e15k`` measure.
 
 Result registers
@@ -613,7 +613,10 @@ Writing the run request to 0, a core reset, or anything that puts the TAP
 in Test-Logic-Reset aborts the pass. A tester must therefore stay out of
 Test-Logic-Reset while a pass runs. An aborted pass clears the engines like
 a complete one and leaves done at 0. Fail and the failure fields show what
-was found before the abort, and a core reset clears them as well.
+was found before the abort. A core reset clears the status that the TAP
+reads. The core keeps the result and clears its valid flag, and BIST_STATUS
+reads 0 once the flag has crossed its synchronizer, at every capture five or
+more ``tck`` cycles after the reset begins.
 
 Final-netlist simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~

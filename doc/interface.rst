@@ -93,7 +93,7 @@ are only looked at in a transfer.
 
 * in a core reset and for two cycles after it (see `Resets`_)
 * while the top pads a short block (see `Framing`_)
-* from the start of a memory BIST pass to two cycles after its end
+* from the start of a memory BIST pass to three cycles after its end
 
 In the example the demapper pauses for one cycle, which costs one cycle of
 throughput and nothing else. Each column is one ``core_clk`` cycle.
@@ -136,9 +136,20 @@ demapper word is lost or repeated. ``dm_ready`` falls within four rising
 edges after the transfer of the early start word and stays low for
 ``1020 - k`` to ``1024 - k`` cycles. The exact figures depend on how full the
 short input buffer is, because the buffer absorbs the words already in
-flight. With ``dm_valid`` held high the low time is ``1023 - k`` cycles. The example shows a start at word
-1021, so three zero words complete the old block. N0 to N3 are words 0 to 3
-of the new block.
+flight. With ``dm_valid`` held high the low time is ``1023 - k`` cycles when
+the buffer holds no word beyond the one being passed on. A padding leaves
+one more word in the buffer, which stays there until the demapper skips a
+cycle in which ``dm_ready`` is high, and an early start in that state holds
+``dm_ready`` low for ``1024 - k`` cycles.
+
+Early starts that follow each other closely, even before ``dm_ready`` has
+fallen for the first, are padded one after the other, each block with its
+own ``1024 - k`` zero words. ``dm_ready`` is then low once for each padding,
+for the time given above, and high for at least one cycle between two
+paddings.
+
+The example shows a start at word 1021, so three zero words complete the
+old block. N0 to N3 are words 0 to 3 of the new block.
 
 ================  =====  =====  ====  ====  ====  ====  ====
 cycle             0      1      2     3     4     5     6
@@ -249,8 +260,8 @@ address  access      reset  contents
          write
 2        read,       0x00   scratch
          write
-3        read        0x00   bit 0: a block start was seen off word 0
-                            (sticky)
+3        read        0x00   bit 0: ``win_in_sob`` did not match word 0,
+                            a start off word 0 or none on it (sticky)
 4 to 6   read        0x00   the count that this engine sent on
                             ``win_out_count`` with the last received block
                             it drained, bits 7:0, 15:8 and 16
@@ -326,36 +337,46 @@ bits    contents
 Memory BIST
 ===========
 
-A pass starts when the core domain sees the run request change from 0 to 1, at
-most five ``core_clk`` cycles after the falling edge of ``tck`` in the
-Update-DR state that sets it. The core side then clears the engines and the
-framing, holds ``dm_ready`` low, clears the status and sets busy. The engines
-are tested one at a time, from 0 to 5, each with March C- on its twelve banks
-in parallel, which takes 2,560 cycles an engine. A complete pass takes about
-15,400 ``core_clk`` cycles, and never more than 16,000.
+A pass starts when the core domain sees the run request change from 0 to 1.
+This happens at most five ``core_clk`` cycles after the falling edge of
+``tck`` in the Update-DR state that sets the request, and ``dm_ready`` is low
+from then on. The core side clears the engines and the framing, clears the
+status and sets busy. The engines are tested one at a time, from 0 to 5,
+each with March C- on its twelve banks in parallel, which takes 2,560 cycles
+an engine. A complete pass takes about 15,400 ``core_clk`` cycles, and never
+more than 16,000.
 
 The pass continues after a failure, and the status keeps the first failure
 in test order. Within one engine and one operation the lowest failing bank
 is kept. Done is set when engine 5 finishes. The engines and the framing are
-then cleared again, busy falls, ``dm_ready`` rises two cycles later and the
-top hunts for a block start. The status stays until the next pass starts,
-and the run request stays 1 until it is written 0.
+then cleared again, busy falls, ``dm_ready`` rises three cycles later and
+the top hunts for a block start. The status stays until the next pass
+starts, and the run request stays 1 until it is written 0.
 
 A pass is aborted by writing the run request to 0, by a core reset, or by
 anything that puts the TAP in Test-Logic-Reset (``trst_n``, or five cycles of
 ``tms`` high), because Test-Logic-Reset clears the run request. A tester must
-therefore not pass through Test-Logic-Reset while a pass runs. An aborted pass ends like a complete one, with busy cleared and done
-left 0. Fail and the failure fields show what was found before the abort. A
-core reset also clears the status.
+therefore not pass through Test-Logic-Reset while a pass runs. An aborted
+pass ends like a complete one, with busy cleared and done left 0, and
+``dm_ready`` is high again at most 16 ``core_clk`` cycles after the run
+request falls. The request is cleared at the falling edge of ``tck`` in
+Update-DR or Test-Logic-Reset, or as ``trst_n`` falls. Fail and the failure
+fields show what was found before the abort. A core reset also clears the
+status as the TAP reads it, below.
 
 For example, a single bit stuck at 1 in bank 7, row 0x35 of engine 2 fails
 the first read of row 0x35 in the element ``up(r0,w1)``. After the pass
 BIST_STATUS reads 0x0D5D6 (done, fail, engine 2, bank 7, row 0x35).
 
-Busy reaches the TAP through a two-flop synchronizer on ``tck``. While busy
-reads 1, every other bit of BIST_STATUS reads 0. Done, fail and the failure
-fields change only while the core side is busy, so once busy reads 0 they
-are stable and show the final result of the last pass.
+Busy and a valid flag reach the TAP through two-flop synchronizers on
+``tck``. While busy reads 1, every other bit of BIST_STATUS reads 0. Done,
+fail and the failure fields change only as a pass starts, when busy rises,
+and while the core side is busy. A core reset leaves them as they are and
+clears only the valid flag, which a pass's start sets. While the flag reads
+0, every bit of BIST_STATUS reads 0. A capture therefore returns either the
+whole result of the last pass or the whole cleared status, never a mix of
+the two. Every capture five or more ``tck`` cycles after a core reset begins
+reads 0.
 
 Engine: ofec_engine
 ===================
@@ -374,7 +395,12 @@ share.
 port               dir    width    meaning
 =================  =====  =======  ==========================================
 core_clk           in     1        core clock
-core_rst_n         in     1        synchronous core reset, active low
+core_rst_n         in     1        synchronous core reset, active low,
+                                   sampled at each edge. A word taken
+                                   with it low is not a step, and the
+                                   first word taken with it high is one.
+                                   The window outputs clear one edge
+                                   after it is first sampled low.
 win_in_valid       in     1        input word valid; each valid word is a step
 win_in_sob         in     1        word 0 of a block (checked only)
 win_in_data        in     64       16 four-bit values, lane l on bits 4l+3:4l
@@ -384,7 +410,12 @@ win_out_sob        out    1        word 0 of a block
 win_out_data       out    64       16 four-bit values
 win_out_count      out    17       flip count, with the block's last word
 ring_clk           in     1        ring clock
-ring_rst_n         in     1        synchronous ring reset, active low
+ring_rst_n         in     1        synchronous ring reset, active low,
+                                   which acts one edge after it is
+                                   sampled. The byte at the first edge
+                                   with it low is still served, and the
+                                   first byte accepted is the one at the
+                                   second edge with it high.
 ring_in_valid      in     1        ring byte valid
 ring_in_data       in     8        ring byte
 ring_out_valid     out    1        ring byte valid
@@ -430,13 +461,16 @@ as the reset input falls.
 ===========  ===============================  ================================
 reset        seen at the ports while low      first cycles after release
 ===========  ===============================  ================================
-core_rst_n   ``dm_ready``, ``fr_valid``,      ``dm_ready`` rises two cycles
-             ``fr_sob`` and                   after the internal reset ends,
-             ``fr_count_valid`` low,          at the fifth rising edge with
-             ``fr_count`` 0. The ring and     ``core_rst_n`` high, so the
-             the TAP work normally. A BIST    first word is taken at the
-             pass is aborted.                 sixth. The top hunts for a
-                                              block start.
+core_rst_n   ``dm_ready`` low. The framer     ``dm_ready`` rises two cycles
+             port may carry the stream's      after the internal reset ends,
+             next words up to the third       at the fifth rising edge with
+             rising edge after                ``core_rst_n`` high, so the
+             ``core_rst_n`` falls, and then   first word is taken at the
+             ``fr_valid``, ``fr_sob`` and     sixth. The top hunts for a
+             ``fr_count_valid`` are low and   block start.
+             ``fr_count`` is 0. The ring
+             and the TAP work normally. A
+             BIST pass is aborted.
 ring_rst_n   ``ring_out_valid`` low,          The byte taken at the third
              ``ring_in`` ignored, packets in  rising edge with ``ring_rst_n``
              flight dropped. Ring registers   high is the first one accepted,
@@ -466,8 +500,8 @@ With ``dm_valid`` high after edge 5, the first word is taken at edge 6. A
 reset pulse shorter than one clock period still resets the whole core
 domain, because the synchronizer's flops clear asynchronously. Counting the
 first edge after such a pulse as edge 1, ``dm_ready`` is low after edges 1
-to 4 and high after edge 5, and ``fr_valid`` may carry old words up to
-edge 3, since the output stage takes its reset two registers later. A
+to 4 and high after edge 5, and the framer port clears as in the table,
+since the output stage takes every core reset two registers later. A
 word whose handshake completes at the first edge with ``core_rst_n`` low is
 dropped with the blocks in flight.
 
@@ -482,9 +516,15 @@ case                               outcome
 =================================  ===========================================
 ring write to the correction       The core copy follows the ring register
 enable while the engine decodes    two core cycles later, three at most
-                                   because the clocks are asynchronous. Words
-                                   written back in that window may use either
-                                   setting. For a bit-exact comparison the
+                                   because the clocks are asynchronous. The
+                                   update of each word uses the core copy as
+                                   it stands three steps before the word is
+                                   written back, and a word that takes the
+                                   copy in that window may use either
+                                   setting. A change made while no words
+                                   enter takes effect from the words written
+                                   back at the fourth step after they
+                                   resume. For a bit-exact comparison the
                                    enable is changed in core reset or while
                                    no words enter.
 ring read of a status register     The read returns a snapshot at most ten
@@ -510,11 +550,15 @@ BIST started during traffic        Traffic is lost. ``dm_ready`` falls, the
                                    words and blocks in the pipeline are
                                    dropped, and a block that was leaving is
                                    cut short at the framer without its
-                                   count. No BIST data reaches the framer.
+                                   count. Up to the third rising edge after
+                                   ``dm_ready`` falls the framer may still
+                                   carry the stream's next words, but no
+                                   BIST data reaches it.
 BIST run request 1 when a core     Starts nothing. The request must be
 reset ends                         written 0 and then 1.
-core reset during a pass           The pass is aborted and the status
-                                   cleared, and the run request stays 1.
+core reset during a pass           The pass is aborted, the status is
+                                   cleared (see `Memory BIST`_), and the run
+                                   request stays 1.
 ``trst_n`` during a pass           The pass is aborted. The status shows the
                                    aborted pass.
 core reset during traffic          All blocks in flight are lost, and a
@@ -523,7 +567,9 @@ core reset during traffic          All blocks in flight are lost, and a
 traffic during a ring reset or a   Undisturbed, except that the correction
 TAP reset                          enables return to 1 and that a TAP reset
                                    aborts a running BIST pass.
-ring and TAP during a core reset   Undisturbed.
+ring and TAP during a core reset   Undisturbed. A capture of BIST_STATUS
+                                   returns the last pass's whole result or
+                                   the cleared status.
 block start at an unexpected word  See `Framing`_.
 release of the three resets        The order is free. Each domain starts
                                    from its own reset values.
