@@ -162,3 +162,25 @@ engine-check:
 .PHONY: ci-engine-place
 ci-engine-place:
 	scripts/ci_engine_place.sh
+
+# Paths that the BIST select registers launch, timed in bist mode on sign-off's parasitics, at
+# SS for setup and FF for hold, and the negative test that holds them as constants
+BIST_PATHS_ODB ?= $(ENGINE_RELEASE)/6_final.odb
+BIST_PATHS_SPEF_DIR ?= $(BUILD)/signoff/ofec_engine/parasitics
+BIST_PATHS = $(ENGINE_ORFS) --no-print-directory run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/bist_paths.tcl \
+    BIST_PATHS_ODB=$(BIST_PATHS_ODB) BIST_PATHS_SPEF_DIR=$(BIST_PATHS_SPEF_DIR)
+.PHONY: engine-bist-paths engine-bist-paths-break
+engine-bist-paths:
+	mkdir -p $(ENGINE_WORK)
+	for corner in SS FF; do \
+	    $(BIST_PATHS) RUN_LOG_NAME_STEM=bist_paths_$$corner BIST_PATHS_CORNER=$$corner \
+	        BIST_PATHS_OUT=$(ENGINE_WORK)/bist_paths_$$corner.txt || exit 1; \
+	done
+engine-bist-paths-break:
+	mkdir -p $(ENGINE_WORK)
+	status=0; $(BIST_PATHS) RUN_LOG_NAME_STEM=bist_paths_break BIST_PATHS_CORNER=SS BIST_PATHS_BREAK=1 \
+	    BIST_PATHS_OUT=$(ENGINE_WORK)/bist_paths_break.txt >$(ENGINE_WORK)/bist_paths_break.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "FAIL bist_paths: issue .* launches no timed" $(ENGINE_WORK)/bist_paths_break.log; then \
+	    echo "the BIST path check passed select registers held constant"; exit 1; \
+	fi; \
+	echo "the BIST path check fails on select registers held constant, as it must"
