@@ -37,6 +37,10 @@ step top-bumps-current cmp flow/ofec_decoder/bumps.toml "$top_results/bumps.toml
 step signoff-engine signoff run signoff/ofec_engine.toml -j "$jobs" --out build/signoff/ofec_engine
 step signoff-top signoff run signoff/ofec_decoder.toml -j "$jobs" --out build/signoff/ofec_decoder
 
+# BIST select registers in bist mode, on the engine sign-off's parasitics
+step engine-bist-paths make --no-print-directory engine-bist-paths
+step engine-bist-paths-break make --no-print-directory engine-bist-paths-break
+
 
 # Hand-off views
 step views make --no-print-directory views
