@@ -3,14 +3,14 @@ include = ["signoff/ofec_decoder.limits.toml", "flow/ofec_decoder/bumps.toml"]
 design = "design.json"
 
 # The engine's and the top's builds; CI points them at its own with -D engine_build=... -D top_build=...
-# The top's release is the result of its post-route ECO stage (flow variant eco), the engine's the
-# result of its ECO pass (eco); the engine's views lie in $engine_build/abstract and its
+# The top's release is the threshold-voltage swap pass (flow variant eco2) on its post-route ECO,
+# the engine's its third ECO pass (eco3). The engine's views lie in $engine_build/abstract and its
 # layout in $engine_results.
 [vars]
 engine_build = "build/flow-engine"
 engine_results = "build/flow-engine/results/asap7/ofec_engine/eco3"
 top_build = "build/flow-top"
-results = "build/flow-top/results/asap7/ofec_decoder/eco"
+results = "build/flow-top/results/asap7/ofec_decoder/eco2"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -1,4 +1,4 @@
-# Post-route ECO of the engine by threshold-voltage swaps alone
+# Post-route ECO by threshold-voltage swaps alone, for the engine and the top
 
 # The LVT, RVT and SLVT versions of a cell share their outline and pin shapes, so a swap leaves
 # every wire as sign-off extracted it, and the timing read here on sign-off's parasitics is what
@@ -21,7 +21,7 @@ read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 
 # The port budgets count from the registers' mean clock arrival, so the parasitics come first.
-source $::env(OFEC_ROOT)/constraints/ofec_engine.sdc
+source $::env(OFEC_ROOT)/constraints/$::env(DESIGN_NAME).sdc
 set_propagated_clock [all_clocks]
 
 # Margins in ps, the unit of the flow's libraries
