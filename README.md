@@ -32,8 +32,8 @@ hold-buffer share and the scan wiring miss their targets, and the decoder
 misses its BER threshold.
 
 The engine `e16` and its three ECO passes (`eco-e16a`, `eco-e16b`,
-`eco-e16c`) repeat `e15` and `eco-e15h`, `eco-e15j` and `eco-e15k`: the same
-figures at every step, and the third pass, now timed in bist, swaps the same
+`eco-e16c`) repeat `e15` and `eco-e15h`, `eco-e15j` and `eco-e15k`, with the
+same readings wherever the earlier records give one, and the third pass, now timed in bist, swaps the same
 12 cells (setup +8.4 ps at SS, hold +2.35 ps at FF). In bist mode the BIST
 select registers now launch timed paths: the worst is +49.2 ps of setup at
 SS and +6.1 ps of hold at FF (`make engine-bist-paths`). The top
