@@ -367,7 +367,9 @@ FF      0.77 V    0 C           hold and setup in every mode, and the views
 ======  ========  ============  ================================================
 
 On-chip variation is 5% on cell and net delays (early 0.95, late 1.05) in
-every mode and corner, and the hand-off Liberty arcs include it. The bank
+every mode and corner. The hand-off Liberty's delay arcs are written
+without it, for the reader to derate as cells, and its input setup and hold
+checks include it (*Hand-off views*, How each view is made). The bank
 macro (``fakeram_256x64``) comes with a single typical Liberty view, which
 is used at every corner with a derate of 10% (early 0.90, late 1.10). Bank
 timing and bank power therefore rest on a typical-only model and are

@@ -106,8 +106,20 @@ session of its own, because with several corners loaded the fast view would
 get the slow delays. The session reads the routed database and its SPEF,
 propagates the clocks with zero source latency and reads the func
 constraints with ``OFEC_PORT_DRIVERS=0``. The port drivers are left out
-because the model would count the clock port's driver into every arc. The
-arcs include the 5% derates of the constraints. The engine's views come from
+because the model would count the clock port's driver into every arc.
+``write_timing_model`` leaves the constraints' 5% derates out, so its delay
+arcs are those of the underated paths, and a reader derates them as it does
+any cell. A reader does not derate a setup or hold check, so each input's
+checks are then raised by the slack that the derates take from that input's
+paths, read in the same session with and without them
+(``flow/common/view_derate.tcl``). On the engine of run ``eco-e16c`` this
+moves the checks by up to 32.7 ps at SS, 24.1 ps at TT and 19.3 ps at FF.
+Each delay arc holds one value an edge, that of the latest path, and a
+reader's hold check uses it for the earliest path too: on the engine's
+``win_out_valid`` at SS the falling arc reads about 526 ps at 10 fF, and the
+earliest falling path 508 ps, both without derates. The block's flat timing
+(``make flat-timing``) times those paths through the engines' netlists and
+stands in for the views there. The engine's views come from
 the abstract step's own script, so they are written at 30 ps input slew and
 carry a max_transition of 60 ps on every data input. The block's views take
 their checks at an ideal input edge and carry no max_transition. They time

@@ -75,7 +75,8 @@ top-eco:
 	test -s $(TOP_SIGNOFF_ECO)/parasitics/SS.spef && test -s $(TOP_SIGNOFF_ECO)/parasitics/FF.spef
 	$(MAKE) --no-print-directory $(TOP_RELEASE)/6_final.gds
 	$(MAKE) --no-print-directory top-scan-chains TOP_SCAN_STAGE=6_final
-$(TOP_RELEASE)/5_route.odb: $(TOP_WORK)/results/asap7/ofec_decoder/eco/6_final.gds flow/ofec_engine/eco_vt.tcl
+$(TOP_RELEASE)/5_route.odb: $(TOP_WORK)/results/asap7/ofec_decoder/eco/6_final.gds flow/ofec_engine/eco_vt.tcl \
+    $(ENGINE_VIEWS)/ofec_engine_SS.lib $(ENGINE_VIEWS)/ofec_engine_FF.lib
 	mkdir -p $(TOP_RELEASE)
 	cp $(TOP_WORK)/results/asap7/ofec_decoder/eco/5_route.odb $(TOP_RELEASE)/5_route_base.odb
 	cp $(TOP_WORK)/results/asap7/ofec_decoder/eco/5_route.sdc $(TOP_RELEASE)/5_route.sdc

@@ -85,3 +85,8 @@ close $file
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ofec_engine.lef
 }
+
+# The view's input checks take the derates that write_timing_model leaves out. This removes the
+# derates from the session, so it comes last.
+source $::env(OFEC_ROOT)/flow/common/view_derate.tcl
+view_apply_derates $view

@@ -17,3 +17,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ofec_decoder_$corner $::env(VIEWS_OUT)
+
+# The view's input checks take the derates that write_timing_model leaves out.
+source $::env(OFEC_ROOT)/flow/common/view_derate.tcl
+view_apply_derates $::env(VIEWS_OUT)
