@@ -117,17 +117,57 @@ bist           -16.9 ps      +23.6 ps      +6.1 ps       151.3 / 120.5
 scan modes     +127.2 ps     +23.6 ps      +4.9 ps       151.3 / 120.5
 =============  ============  ============  ============  =============
 
-The setup miss is the core reset into engine 5: the top's path to the
+The setup miss was the core reset into engine 5: the top's path to the
 engine's ``core_rst_n`` pin, then the engine's own input registers
-(``step``, ``window_reset_n``, ``core_reset_n``). On the views the top reads
-this pin as met (+5.2 ps on the ECO's result before the swap pass), so the
-view's input budget does not hold for it in flat timing by about 22 ps.
-``flat-t10`` on the earlier layout met setup at +13.2 ps.
+(``step``, ``window_reset_n``, ``core_reset_n``). On the views the top read
+this pin as met (+5.2 ps on the ECO's result before the swap pass).
+
+Derates in the engine's views
+=============================
+
+``write_timing_model`` leaves the constraints' derates out. The top derates
+a view's delay arcs as it does any cell, but not its setup and hold checks,
+so the engine's inner clock and data paths behind each input lost their 5%
+derate at the top. On ``eco-e16c`` at SS, with the view's 30 ps input slew
+and no port drivers, the setup check of ``core_rst_n`` reads -154.8 ps in
+the view, which is exactly the underated paths (slack 524.8 ps against
+495.8 ps with the derates), and -125.8 ps with them. The views now take the
+difference into every input check (``flow/common/view_derate.tcl``, in the
+engine's abstract step and the block's hand-off views): 444 checks on 111
+inputs, by up to 32.7 ps at SS, 24.1 ps at TT and 19.3 ps at FF.
+
+The release's swap pass ran again on the ECO's sign-off parasitics with the
+rewritten views (``eco-t13w``). It read ``u_engine_5/core_rst_n`` at
+-23.8 ps and swapped five cells on that path (two wire buffers and a
+placement buffer to SLVT, one inverter from RVT to SLVT) to +10.2 ps, and
+the same three cells as ``eco-t13v`` elsewhere: 8 swaps, no cell added or
+moved. No hold endpoint fell under 6 ps. The scan chains are unchanged.
+
+========================================  ==============  ==============
+figure                                    ``eco-t13v``    ``eco-t13w``
+========================================  ==============  ==============
+sign-off setup, SS (views)                +5.2 ps         +9.1 ps
+sign-off hold, FF (views)                 +4.9 ps         +4.9 ps
+flat setup, SS, func and bist             -16.9 ps        +9.1 ps
+flat hold, FF                             +4.9 ps         +4.9 ps
+flat core skew, SS / FF                   151.3 / 120.5   151.3 / 120.5
+========================================  ==============  ==============
+
+Sign-off of ``eco-t13w`` (``-j 10 --record``, every check, drc on 437 of
+2,184 windows) gives SIGNOFF PASS with 29 checks: setup +9.1 ps at SS in
+func and bist, hold +4.9 ps at FF in the scan modes and +9.0 ps in func and
+bist, IR drop 2.98 mV (0.426%), and ``levels`` reads the engine's pass.
+
+Flat timing of ``eco-t13w`` with six ``eco-e16c`` (``flat-t13w``) now meets
+setup and hold in every mode and corner. Its worst setup path is the top's
+clock-gate enable ``_3828_/ENA`` (+9.1 ps), the same endpoint and slack as
+the swap pass read on the views, and the worst inside an engine is
+``u_engine_3/_55518_/ENA`` (+13.2 ps). Every session still fails on the
+core-domain skew.
 
 Not run or not met
 ==================
 
-- Flat setup at SS, -16.9 ps on the core reset into engine 5, above.
 - Flat core-domain skew, the top's hold buffers and the scan wiring, as in
   the pending list.
 - The top's sign-off times bist with the engine's views, which are written in

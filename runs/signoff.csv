@@ -9,7 +9,7 @@ ofec_decoder,hold_slack_ns,0.004942
 ofec_decoder,max_delays_ns,51
 ofec_decoder,period_ns,1
 ofec_decoder,power_mw,338.205
-ofec_decoder,setup_slack_ns,0.005215
+ofec_decoder,setup_slack_ns,0.009054
 ofec_decoder,synth_cells,2382
 ofec_decoder,timed_endpoints,6868
 ofec_decoder,wire_length_um,154196

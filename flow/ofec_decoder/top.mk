@@ -60,12 +60,13 @@ top-segments-break:
 # Post-route ECO in a flow variant of its own, then fill, reports and GDS. A second pass (eco2)
 # only swaps threshold voltages on sign-off's parasitics of the first, so no wire moves. Its
 # result is the release, which sign-off, the views and the own checks use.
-# A trial runs in a variant of its own (TOP_ECO_VARIANT=...).
+# A trial runs in variants of its own (TOP_ECO_VARIANT=... TOP_SWAP_VARIANT=...).
 TOP_ECO_VARIANT ?= eco
+TOP_SWAP_VARIANT ?= eco2
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/$(TOP_ECO_VARIANT)
-TOP_RELEASE = $(TOP_WORK)/results/asap7/ofec_decoder/eco2
+TOP_RELEASE = $(TOP_WORK)/results/asap7/ofec_decoder/$(TOP_SWAP_VARIANT)
 TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=45
-TOP_SIGNOFF_ECO = $(BUILD)/signoff/top-eco
+TOP_SIGNOFF_ECO = $(BUILD)/signoff/top-$(TOP_ECO_VARIANT)
 TOP_SWAP_MARGINS = ECO_VT_MODE=func ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_VT_MAX_SWAPS=40 \
     ECO_SPEF_DIR=$(TOP_SIGNOFF_ECO)/parasitics
 .PHONY: top-eco
@@ -75,16 +76,16 @@ top-eco:
 	test -s $(TOP_SIGNOFF_ECO)/parasitics/SS.spef && test -s $(TOP_SIGNOFF_ECO)/parasitics/FF.spef
 	$(MAKE) --no-print-directory $(TOP_RELEASE)/6_final.gds
 	$(MAKE) --no-print-directory top-scan-chains TOP_SCAN_STAGE=6_final
-$(TOP_RELEASE)/5_route.odb: $(TOP_WORK)/results/asap7/ofec_decoder/eco/6_final.gds flow/ofec_engine/eco_vt.tcl \
+$(TOP_RELEASE)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.gds flow/ofec_engine/eco_vt.tcl \
     $(ENGINE_VIEWS)/ofec_engine_SS.lib $(ENGINE_VIEWS)/ofec_engine_FF.lib
 	mkdir -p $(TOP_RELEASE)
-	cp $(TOP_WORK)/results/asap7/ofec_decoder/eco/5_route.odb $(TOP_RELEASE)/5_route_base.odb
-	cp $(TOP_WORK)/results/asap7/ofec_decoder/eco/5_route.sdc $(TOP_RELEASE)/5_route.sdc
-	cp $(TOP_WORK)/results/asap7/ofec_decoder/eco/1_2_yosys.v $(TOP_WORK)/results/asap7/ofec_decoder/eco/1_2_yosys.sdc $(TOP_RELEASE)/
-	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_RELEASE)/5_route_base.odb
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_RELEASE)/5_route.sdc
+	cp $(TOP_ECO_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.sdc $(TOP_RELEASE)/
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_SWAP_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/ofec_engine/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    $(TOP_SWAP_MARGINS)
 $(TOP_RELEASE)/6_final.gds: $(TOP_RELEASE)/5_route.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco2 do-finish do-gds ENGINE_GDS=$(wildcard $(ENGINE_RELEASE)/6_final.gds)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_SWAP_VARIANT) do-finish do-gds ENGINE_GDS=$(wildcard $(ENGINE_RELEASE)/6_final.gds)
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ofec_decoder/eco.tcl flow/ofec_decoder/pre_global_route.tcl \
     flow/common/clock_clone.tcl flow/common/eco_nets.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
