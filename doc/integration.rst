@@ -12,15 +12,16 @@ block is not released yet. What is still open is listed under `Open items`_
 at the end.
 
 Every measured figure below names its run. The current pair is the engine
-of run ``eco-e16c`` and the top of run ``eco-t13v``, which ``make views``
+of run ``eco-e16c`` and the top of run ``eco-t14v``, which ``make views``
 writes: both levels built again from an empty build folder after the BIST
 status repair. The engine repeats ``eco-e15k`` exactly, and the top is
 ``route-t13`` through its post-route ECO on the views and GDS of
-``eco-e16c`` and a swap pass of three cells. Flat timing of the pair is run
-``flat-t13``, which misses setup by 16.9 ps at SS on the core reset into
-engine 5. The pins, the outline, the bump array and the chains are the same
-as in the earlier pairs. Figures that name ``eco-t10`` (with ``eco-e15k``)
-come from the earlier top, whose layout differs from ``eco-t13v`` in its
+``eco-e16c``, whose input checks carry the derates, with surplus hold
+buffers taken out, and a swap pass of 40 cells. Flat timing of the pair is
+run ``flat-t14``, which meets setup and hold in every mode. The pins, the
+outline, the bump array and the chains are the same as in the earlier
+pairs. Figures that name ``eco-t10`` (with ``eco-e15k``) come from the
+earlier top, whose layout differs from ``eco-t14v`` in its
 strips' placement and routing, and were not all measured again; the views,
 the scan chain definitions and the BIST hand-off were rebuilt on the current
 pair. Figures that name only ``route-t5`` or ``e11`` come from the top built
@@ -698,38 +699,35 @@ records hold the detail.
      - the project's own, not the G.709.6 interleave
      - interoperable line format
      - *Design review*, S1
-   * - flat setup at SS, func and bist
-     - -16.9 ps on the core reset into engine 5 (met on the views)
-     - 0
-     - ``flat-t13``
    * - skew across the core domain
-     - 151.3 ps at SS, 120.5 ps at FF (the engine's register spread)
+     - 151.2 ps at SS, 120.3 ps at FF (the engine's register spread)
      - 100 ps
-     - ``flat-t13``
+     - ``flat-t14``
    * - engine register clock arrivals
      - 395.6 to 540.4 ps at SS, a spread of 144.8 ps with 72.8% of the
        registers in a 50 ps band, and 106.0 ps at FF
      - 50 ps (the plan's share)
      - ``eco-e15k``
-   * - top hold buffers
-     - 10.68% of the top's own cell area (1,239 buffers, 93.9 of 879.1 um2)
-     - under 8%
-     - ``eco-t13v``
+   * - top hold margin
+     - +0.9 ps at FF in the scan modes, on the scan input of
+       ``u_input_stage.port_llr[52]``, on the views and flat (met, thinly)
+     - 0
+     - ``eco-t14v``, ``flat-t14``
    * - scan wiring of the block
      - 6.16% of the routed length (the engine's own 5.41%)
      - under 5%
-     - ``eco-t13v`` with ``eco-e16c``
+     - ``eco-t14v`` with ``eco-e16c``
    * - surviving mutants
      - five, three in the engine and two in the top (the limit is met)
      - 26 of 30 and 14 of 20 control mutants caught
-     - sign-off of ``eco-e16c`` and ``eco-t13v``
+     - sign-off of ``eco-e16c`` and ``eco-t14v``
 
 Both levels pass sign-off on the current pair, the top with its ``levels``
 check reading the engine's pass. Setup and hold meet in every mode on the
 views, and so do port skew, clock slew, slew, routing, drc, lvs and IR drop.
-What is left lies outside sign-off's checks. The flat setup miss and the
-core-domain skew show only in flat timing, because the block's Liberty times
-the engines by their views. DRC
+What is left lies outside sign-off's checks. The core-domain skew shows only
+in flat timing, because the block's Liberty times the engines by their
+views. DRC
 of the top ran on 437 of the die's 2,184 windows (``eco-t10``), and that of
 the engine on 67 of 333 (``eco-e15k``). Release 1.0 is not made, because the
 full ``make signoff`` from a clean checkout has not been run to its end.

@@ -165,6 +165,9 @@ the swap pass read on the views, and the worst inside an engine is
 ``u_engine_3/_55518_/ENA`` (+13.2 ps). Every session still fails on the
 core-domain skew.
 
+``eco-t13w`` was the top's release until the ECO ran again with surplus hold
+buffers taken out (``top-t14.rst``, release ``eco-t14v``).
+
 Not run or not met
 ==================
 

@@ -1,18 +1,18 @@
 name,figure,value
 ofec_decoder,bench_throughput_mbps,16000
-ofec_decoder,cell_area_um2,879.116
+ofec_decoder,cell_area_um2,842.185
 ofec_decoder,core_area_um2,211994
 ofec_decoder,die_area_um2,214022
 ofec_decoder,excepted_endpoints,2094
 ofec_decoder,exceptions,17
-ofec_decoder,hold_slack_ns,0.004942
+ofec_decoder,hold_slack_ns,0.000935
 ofec_decoder,max_delays_ns,51
 ofec_decoder,period_ns,1
-ofec_decoder,power_mw,338.205
-ofec_decoder,setup_slack_ns,0.009054
+ofec_decoder,power_mw,338.121
+ofec_decoder,setup_slack_ns,0.007212
 ofec_decoder,synth_cells,2382
 ofec_decoder,timed_endpoints,6868
-ofec_decoder,wire_length_um,154196
+ofec_decoder,wire_length_um,154189
 ofec_engine,bench_throughput_mbps,16000
 ofec_engine,cell_area_um2,5527.9
 ofec_engine,core_area_um2,28742.4

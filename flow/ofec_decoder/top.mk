@@ -65,7 +65,10 @@ TOP_ECO_VARIANT ?= eco
 TOP_SWAP_VARIANT ?= eco2
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ofec_decoder/$(TOP_ECO_VARIANT)
 TOP_RELEASE = $(TOP_WORK)/results/asap7/ofec_decoder/$(TOP_SWAP_VARIANT)
-TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_CLOCK_SLEW=45
+# The ECO first takes out hold buffers with 4 ps of hold slack to spare beyond their own delay,
+# most of which the flow's repair put in on estimates, and repairs hold to a 4 ps margin
+# (eco-t14: 479 taken out, 27 put in again).
+TOP_ECO_MARGINS ?= ECO_SLEW_MARGIN=40 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_CLOCK_SLEW=45 ECO_HOLD_TRIM=4
 TOP_SIGNOFF_ECO = $(BUILD)/signoff/top-$(TOP_ECO_VARIANT)
 TOP_SWAP_MARGINS = ECO_VT_MODE=func ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_VT_MAX_SWAPS=40 \
     ECO_SPEF_DIR=$(TOP_SIGNOFF_ECO)/parasitics

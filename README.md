@@ -10,38 +10,47 @@ component codeword every 8 cycles with a Chase decoder. The top
 (`ofec_decoder`) adds framing, a configuration ring, an IEEE 1149.1 TAP and
 memory BIST for the 72 banks.
 
-<img src="runs/ofec_decoder_routed_eco-t13v.png" width="240" alt="routed top level: six engines stacked in a column under a 50 um bump array">
+<img src="runs/ofec_decoder_routed_eco-t14v.png" width="240" alt="routed top level: six engines stacked in a column under a 50 um bump array">
 
-The picture is the routed top of run `eco-t13v`: six engines stacked from the
-bottom, the top's logic in the bottom strip, the left margin and the top
-strip, the core clock trunk (orange) and the bump array with VDD (red) and
-VSS (blue) alternating.
+The picture is the routed top of run `eco-t14v`, the release: six engines
+stacked from the bottom, the top's logic in the bottom strip, the left margin
+and the top strip, the core clock trunk (orange) and the bump array with VDD
+(red) and VSS (blue) alternating.
 
 ## Status
 
 Both levels were laid out again from a clean build folder at commits
-`f4b5488` (engine) and `553294f` (the top's swap pass), after the BIST status
+`f4b5488` (engine) and `553294f` (the top's flow), after the BIST status
 was made to survive a core reset and the bist mode was made to time the BIST
-select registers (`runs/release-13.rst`). `signoff run` gives SIGNOFF PASS
+select registers (`runs/release-13.rst`). The top's ECO and swap pass then
+ran again at commit `bc81983` on engine views whose input checks now carry
+the constraints' derates, with surplus hold buffers taken out
+(`runs/top-t14.rst`). `signoff run` gives SIGNOFF PASS
 for `ofec_engine` (run `eco-e16c`, 28 checks) and for `ofec_decoder`
-(run `eco-t13v`, 29 checks, drc and `levels` included), each recorded
-with `--record` in `runs/signoff.csv`. The block is not released: flat
-timing of the top with six engines (`flat-t13`) misses setup by 16.9 ps at
-SS on the core reset into engine 5, the flat core-domain skew, the top's
-hold-buffer share and the scan wiring miss their targets, and the decoder
-misses its BER threshold.
+(run `eco-t14v`, 29 checks, drc and `levels` included), each recorded
+with `--record` in `runs/signoff.csv`. Flat timing of the top with six
+engines (`flat-t14`) meets setup and hold in every mode. The block is not
+released: the flat core-domain skew and the scan wiring miss their targets,
+and the decoder misses its BER threshold.
 
 The engine `e16` and its three ECO passes (`eco-e16a`, `eco-e16b`,
 `eco-e16c`) repeat `e15` and `eco-e15h`, `eco-e15j` and `eco-e15k`, with the
-same readings wherever the earlier records give one, and the third pass, now timed in bist, swaps the same
-12 cells (setup +8.4 ps at SS, hold +2.35 ps at FF). In bist mode the BIST
-select registers now launch timed paths: the worst is +49.2 ps of setup at
-SS and +6.1 ps of hold at FF (`make engine-bist-paths`). The top
-`route-t13` was routed on `e16`'s views, its ECO `eco-t13` ran on
-`eco-e16c`'s views, and a threshold-voltage swap pass on sign-off's
-parasitics (`eco-t13v`, 3 cells) closed a 9.0 ps setup miss that the ECO's
-own reading did not show. Figures name their run, and `runs/runs.rst` lists
-the runs with their commits.
+same readings wherever the earlier records give one, and the third pass, now
+timed in bist, swaps the same 12 cells (setup +8.4 ps at SS, hold +2.35 ps
+at FF). In bist mode the BIST select registers now launch timed paths: the
+worst is +49.2 ps of setup at SS and +6.1 ps of hold at FF
+(`make engine-bist-paths`). The top `route-t13` was routed on `e16`'s views.
+Its first ECO and swap pass (`eco-t13`, `eco-t13v`) signed off, but flat
+timing (`flat-t13`) missed setup by 16.9 ps on the core reset into engine 5,
+which the top read as met on the engine's views: `write_timing_model` leaves
+derates out, and a top derates a view's delay arcs but not its checks. The
+views' input checks now carry the derates (up to 32.7 ps at SS), and a swap
+pass on them (`eco-t13w`) met setup at +9.1 ps both on the views and flat.
+The release `eco-t14` / `eco-t14v` runs the ECO again on `route-t13` with the
+corrected views, taking out 479 hold buffers whose paths had 4 ps to spare:
+the top's hold-buffer share falls from 10.68% to 6.76%, and its worst hold
+margin from +4.9 to +0.9 ps (FF, scan modes). Figures name their run, and
+`runs/runs.rst` lists the runs with their commits.
 
 The RTL is frozen at commit `76b76af`: commits `9dd34b5`, `5fa25da` and
 `4d1f969` changed it since, the first two with their reason from the top's
@@ -50,80 +59,81 @@ with the fault bench's test that fails before it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, engine / top | SIGNOFF PASS | SIGNOFF PASS (28 checks) / SIGNOFF PASS (29 checks) | `eco-e16c`, `eco-t13v` |
+| sign-off, engine / top | SIGNOFF PASS | SIGNOFF PASS (28 checks) / SIGNOFF PASS (29 checks) | `eco-e16c`, `eco-t14v` |
 | throughput of the sustained workload | 16,000 Mb/s | 16,000 Mb/s | bench `test=workload` |
 | testbench, 12 runs against the model | all pass | 12 of 12 pass, both levels | `make bench`, `make bench-engine` |
-| mutants caught, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 by the design's own bench | sign-off of `eco-t13v` |
+| mutants caught, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 by the design's own bench | sign-off of `eco-t14v` |
 | mutants caught, engine (all / control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make mutants` |
-| line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% by the top's own bench / 99.3%, 99.6% | sign-off of `eco-t13v`, `eco-e15k` |
+| line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% by the top's own bench / 99.3%, 99.6% | sign-off of `eco-t14v`, `eco-e15k` |
 | pipeline cells, estimate about 157,000 | (plan) | synthesis: 6 x 32,327 engine cells and 2,391 of the top's own, 196,353; after layout: 6 x 39,734 and 5,897, 244,301 | `e11`, `route-t6` |
 | engine outline | at most 29,750 um2 | 361.8 x 81.0 um, 29,306 um2 | `e15` |
-| block outline | at most 217,000 um2 | 384.048 x 557.28 um, 214,022 um2 | `eco-t13v` |
+| block outline | at most 217,000 um2 | 384.048 x 557.28 um, 214,022 um2 | `eco-t14v` |
 | engine setup slack, SS with OCV | 0 | met, +8.4 ps in every mode at speed (sign-off; `eco-e16b`: -8.3) | `eco-e16c` |
 | engine hold slack, every corner | 0 | met, +2.35 ps at FF, +13.9 ps at TT, +20.7 ps at SS (sign-off; `eco-e16a`: -18.5 ps at FF) | `eco-e16c` |
 | BIST select registers in bist mode, engine | timed, 0 | 3 registers, 1,979 endpoints: setup +49.2 ps at SS, hold +6.1 ps at FF (untimed before) | `eco-e16c` |
 | engine port registers from the mean | 50 ps | none over, worst 41.9 ps (`e15`: 11 over, 80.6 ps) | `eco-e15k` |
-| top setup / hold slack, own paths | 0 | setup +5.2 ps at SS, hold +4.9 ps at FF, every mode (sign-off on the views; `eco-t13`: -9.0 ps setup) | `eco-t13v` |
-| every mode at SS and FF, flat timing | 0 | setup -16.9 ps at SS in func and bist, not met (core reset into engine 5; `flat-t10`: +13.2 ps); hold +23.6 ps at SS and +4.9 ps at FF | `flat-t13` |
-| skew over the core domain, flat | 100 ps | 151.3 ps at SS, 120.5 ps at FF, not met (the engine's own register spread; `flat-t10`: 150.1 / 120.3) | `flat-t13` |
+| top setup / hold slack, own paths | 0 | setup +7.2 ps at SS, hold +0.9 ps at FF, every mode (sign-off on the views with derated checks; `eco-t13w`: +9.1 / +4.9 ps with the hold buffers kept) | `eco-t14v` |
+| every mode at SS and FF, flat timing | 0 | setup +8.9 ps at SS, hold +9.3 ps at SS and +0.9 ps at FF (`flat-t13`: setup -16.9 ps on the core reset into engine 5) | `flat-t14` |
+| skew over the core domain, flat | 100 ps | 151.2 ps at SS, 120.3 ps at FF, not met (the engine's own register spread; `flat-t10`: 150.1 / 120.3) | `flat-t14` |
 | engine register arrivals, SS | 50 ps spread (plan) | 395.6 to 540.4 ps, 144.8 ps, not met (72.8% of the registers within a 50 ps band) | `eco-e15k` |
-| clock pins over 60 ps at TT, engine / top | none | none (worst 54.6 ps; `e15`: 11, 99.8 ps) / none (worst 39.9 ps) | `eco-e16c`, `eco-t13v` |
-| slew over 320 ps at SS, engine / top | none | none (worst 272 ps in `eco-e15k`; `e15`: 6 pins, 536 ps) / none | `eco-e16c`, `eco-t13v` |
+| clock pins over 60 ps at TT, engine / top | none | none (worst 54.6 ps; `e15`: 11, 99.8 ps) / none (`eco-t13v`: worst 39.9 ps) | `eco-e16c`, `eco-t14v` |
+| slew over 320 ps at SS, engine / top | none | none (worst 272 ps in `eco-e15k`; `e15`: 6 pins, 536 ps) / none | `eco-e16c`, `eco-t14v` |
 | engine utilization (cells, taps, banks) | 48% | 48.9% routed | `eco-e16c` |
-| channels between engines | at most 10 um | 9.72 um | `eco-t13v` |
-| SLVT share, engine / top | at most 28% | 12.0% / 5.7% | `eco-e16c`, `eco-t13v` |
-| hold-buffer area, engine / top | under 8% | 6.95% / 10.68%, top not met (`eco-t10`: 11.14%) | `eco-e16c`, `eco-t13v` |
-| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `eco-t13v` |
-| scan wiring, engine / block | under 5% | 5.41% / 6.16% of routed length, not met | `eco-e16c`, `eco-t13v` |
-| scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `eco-t13v` with `eco-e16c` |
+| channels between engines | at most 10 um | 9.72 um | `eco-t14v` |
+| SLVT share, engine / top | at most 28% | 12.0% / 6.2% | `eco-e16c`, `eco-t14v` |
+| hold-buffer area, engine / top | under 8% | 6.95% / 6.76% (`eco-t13w`: 10.68%) | `eco-e16c`, `eco-t14v` |
+| scan chains at the block pins | 16, within 1% | 16 of 2,118 to 2,119 cells | `eco-t14v` |
+| scan wiring, engine / block | under 5% | 5.41% / 6.16% of routed length, not met | `eco-e16c`, `eco-t14v` |
+| scan shift through every chain, checked against the chain definitions | exact | top netlist with six engines: 16 chains of 2,118 to 2,119 flops exact, definitions equal to the netlist | `eco-t14v` with `eco-e16c` |
 | control outputs after reset, four-state | none unknown | none in 6,098 samples | `own-p1` |
-| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `eco-t13v` with `eco-e16c` |
+| BIST hand-off, final netlist | pass clean, report stuck cells | clean pass, 8 of 8 stuck cells (4 places, stuck at 0 and at 1) reported at engine, bank and row | `eco-t14v` with `eco-e16c` |
 | BIST power against the workload | less | 23.9 mW against 96.0 mW of bank accesses; the engines in all, 229 mW against 341 mW at TT | `own-p1`, again on `eco-e16c` |
 | engine static IR drop, VDD / VSS | 0.6% (engine's share) | 0.387% / 0.428% (sign-off; `e15`: VSS 0.661%); worst 0.428% again in `eco-e16c` | `eco-e15k` |
-| top routing rules and drc | none | 0; drc pass (437 of 2,184 windows) | `eco-t13v` |
-| top static IR drop, worst rail | 1.8% | 0.426% (sign-off; `eco-t10`: 0.484% / 0.423%) | `eco-t13v` |
+| top routing rules and drc | none | 0; drc pass (437 of 2,184 windows) | `eco-t14v` |
+| top static IR drop, worst rail | 1.8% | 0.48% on VSS, 0.44% on VDD (sign-off; `eco-t13w`: 0.426%) | `eco-t14v` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 
 The bench, coverage and mutant figures were read by the sign-off runs of
-`eco-e16c` and `eco-t13v` on the RTL and testbench of commit `f4b5488`; the
-BER figures come from the model of `a289128`. The cell counts are those of
-the engine that `route-t6` places (`e11`) and of `route-t6`'s own synthesis
-and layout.
+`eco-e16c` and `eco-t14v` on the RTL and testbench of commit `f4b5488`,
+which later commits leave unchanged; the BER figures come from the model of
+`a289128`. The cell counts are those of the engine that `route-t6` places
+(`e11`) and of `route-t6`'s own synthesis and layout.
 
 Closed: specification, interface and review documents; bit-exact model with
 memory-map enumeration; full RTL of both levels; testbench with mutants and
 coverage in CI; both levels routed to GDS from committed files in a clean
-build folder; SIGNOFF PASS of the engine (`eco-e16c`) and of the top on its views (`eco-t13v`), drc and
-`levels` included, each
-recorded in `runs/signoff.csv`; the BIST select registers timed in bist mode
-(`make engine-bist-paths`); the hand-off views (`make views`), the scan chain
+build folder; SIGNOFF PASS of the engine (`eco-e16c`) and of the top on its
+views (`eco-t14v`), drc and `levels` included, each recorded in
+`runs/signoff.csv`; flat setup and hold of the top with six engines in every
+mode (`flat-t14`); the top's hold-buffer share; the BIST select registers
+timed in bist mode (`make engine-bist-paths`); the hand-off views
+(`make views`), whose input checks now carry the derates, the scan chain
 definitions checked by the scan shift of the final netlists, and the BIST
 hand-off with clean banks and stuck cells at four places, each rebuilt on
-`eco-t13v` with `eco-e16c`; four-state, scan shift and BIST power runs on
+`eco-t14v` with `eco-e16c`; four-state, scan shift and BIST power runs on
 the same pair; the integration notes; the project's own
 checks, each seen to fail on a broken input; the scan paths' exceptions with
 their proof (`scripts/scan_select.tcl`).
 
 Open:
-- Flat timing (`flat-t13`) misses setup by 16.9 ps at SS in func and bist,
-  on the core reset into engine 5 (`u_engine_5/step`, `window_reset_n` and
-  `core_reset_n` inside the engine), which the top's sign-off on the views
-  reads as met. Hold meets in every mode (+4.9 ps at FF). The top's swap pass
-  closes to a 5 ps margin on the views; it needs a larger margin on this
-  port, or the path moved, and a new flat run. `flat-t10` on the earlier
-  layout met setup (+13.2 ps).
-- Flat core-domain skew is 151.3 ps at SS and 120.5 ps at FF against 100
-  (`flat-t13`): the engine's own register spread (144.8 ps at SS, from the
+- Flat core-domain skew is 151.2 ps at SS and 120.3 ps at FF against 100
+  (`flat-t14`): the engine's own register spread (144.8 ps at SS, from the
   Chase magnitude registers to the collars' compare registers) against the
-  plan's 50 ps. Closing it needs a new clock tree in the engine.
-- Hold buffers are 10.68% of the top's own cell area against 8%
-  (`eco-t13v`): 612 on strings from the block's input ports (46.4 um2) and
-  572 at scan inputs (42.4 um2), most of them where the input stage's chain
-  hops between its entries' gated clock domains. The trial `eco-t12` on the
-  earlier layout, which takes surplus ones out in the ECO (`ECO_HOLD_TRIM`),
-  read 7.67% but has not been through sign-off (`runs/top-t10.rst`). The
-  scan wiring is 6.16% of the block and 5.41% of the engine against 5%, and
-  the engine's scan pins are not yet aligned between engines.
+  plan's 50 ps. Closing it needs a new clock tree in the engine. The flat
+  timing script fails on this alone.
+- The top's worst hold margin is +0.9 ps at FF in the scan modes, on the
+  scan input of `u_input_stage.port_llr[52]`, both in sign-off on the views
+  and flat (`eco-t14v`, `flat-t14`). It meets, but thinly: taking the
+  surplus hold buffers out cost 4 ps of margin there, and the swap pass ran
+  out of its 40-cell budget while still mending input-stage hold.
+- The scan wiring is 6.16% of the block and 5.41% of the engine against 5%
+  (`eco-t14v`, `eco-e16c`), and the engine's scan pins are not yet aligned
+  between engines.
+- A hand-off view's delay arc holds the latest path of each edge, and a
+  reader's hold check uses it for the earliest path too (on the engine's
+  `win_out_valid` at SS, about 526 ps against 508 ps for a falling edge,
+  without derates). The top's flat timing stands in for the views there
+  (*Hand-off views*).
 - The decoder does not reach the 2.0e-2 threshold: the rate after six engines
   is 1.83e-2 with 8 test patterns (1.07e-2 with 16). It decodes at 1.5e-2 and
   below. See the specification's Decoding performance section.
@@ -133,7 +143,8 @@ Open:
   build folder with the committed targets (engine chain, views, top flow, top
   ECO and swap pass), but `make signoff` itself has not been run end to end
   in one command; the top's routed database `route-t13` was made on the
-  views of `e16`, before the engine's ECO passes.
+  views of `e16`, before the engine's ECO passes and before the views'
+  checks carried the derates.
 - Five mutants survive, three in the engine and two in the top, none of which
   changes a port in a way the specification rules out (`runs/mutants.rst`).
 
