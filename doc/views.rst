@@ -113,7 +113,9 @@ any cell. A reader does not derate a setup or hold check, so each input's
 checks are then raised by the slack that the derates take from that input's
 paths, read in the same session with and without them
 (``flow/common/view_derate.tcl``). On the engine of run ``eco-e16c`` this
-moves the checks by up to 32.7 ps at SS, 24.1 ps at TT and 19.3 ps at FF.
+moves the checks by up to 32.7 ps at SS, 24.1 ps at TT and 19.3 ps at FF,
+and on the block of run ``eco-t14v`` by up to 46.2 ps at SS, 34.7 ps at TT
+and 28.3 ps at FF (hold of ``dm_llr[16]``).
 Each delay arc holds one value an edge, that of the latest path, and a
 reader's hold check uses it for the earliest path too: on the engine's
 ``win_out_valid`` at SS the falling arc reads about 526 ps at 10 fF, and the

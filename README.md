@@ -124,8 +124,9 @@ Open:
 - The top's worst hold margin is +0.9 ps at FF in the scan modes, on the
   scan input of `u_input_stage.port_llr[52]`, both in sign-off on the views
   and flat (`eco-t14v`, `flat-t14`). It meets, but thinly: taking the
-  surplus hold buffers out cost 4 ps of margin there, and the swap pass ran
-  out of its 40-cell budget while still mending input-stage hold.
+  surplus hold buffers out cost 4 ps of margin there. The swap pass times
+  func alone, so it does not see this scan-input path, and it ran out of its
+  40-cell budget while still mending input-stage hold in func.
 - The scan wiring is 6.16% of the block and 5.41% of the engine against 5%
   (`eco-t14v`, `eco-e16c`), and the engine's scan pins are not yet aligned
   between engines.
