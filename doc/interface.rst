@@ -343,8 +343,9 @@ This happens at most five ``core_clk`` cycles after the falling edge of
 from then on. The core side clears the engines and the framing, clears the
 status and sets busy. The engines are tested one at a time, from 0 to 5,
 each with March C- on its twelve banks in parallel, which takes 2,560 cycles
-an engine. A complete pass takes about 15,400 ``core_clk`` cycles, and never
-more than 16,000.
+an engine. A complete pass holds ``dm_ready`` low for exactly 15,441
+``core_clk`` cycles, counted from the edge on which it falls; the integration
+notes (Duration) give the parts.
 
 The pass continues after a failure, and the status keeps the first failure
 in test order. Within one engine and one operation the lowest failing bank

@@ -108,3 +108,31 @@ Weaknesses: the bench already has the twelve runs that sign-off allows, so a
 new test must go inside an existing run; the 100 ns status age limit is loose
 against the design's 57 ns, so faults in the status handshake's timing cannot
 be caught at the ports.
+
+
+BIST controller's end clear
+===========================
+
+A fault in the BIST controller's end clear, where the cycle count of the
+state that clears the engines after a pass runs down instead of up
+(``count - 1`` in place of ``count + 1``), passed every test of the
+previous bench. The count then goes 0, 15, 14 and down to 7, so the end
+clear lasts 10 cycles instead of 8, and busy falls and ``dm_ready`` rises 2
+cycles late. At the ports this shows only as the length of the pass on
+``dm_ready``: 15,443 cycles instead of 15,441. The bench's ``bist`` run
+accepted any length from 15,360 to 15,465 cycles.
+
+The ``bist`` run now requires exactly 15,441 cycles, the figure of the
+integration notes (Duration) that the interface document now gives too.
+The pass is synchronous to ``core_clk`` from the edge on which ``dm_ready``
+falls, so the count needs no tolerance. With the fault put into
+``rtl/ofec_bist_control.v`` by hand, the Verilator build of the bench fails
+the run (``BENCH FAIL: BIST: dm_ready was low for 15443.0 cycles of a
+complete pass, expected 15,441``), and on the RTL as committed it passes
+with 15,441.0 cycles.
+
+The same fault lengthens an aborted pass too, but no test can show it
+there: from the fall of ``trst_n`` in mid-pass to the rise of ``dm_ready``
+the bench's abort takes 13.6 cycles on the RTL and 15.6 with the fault, and
+the interface document allows up to 16. That bound is not checked by the
+bench.

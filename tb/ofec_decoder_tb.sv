@@ -1173,7 +1173,11 @@ module ofec_decoder_tb;
       fail("dm_ready was not low when the BIST pass was seen busy");
   endtask
 
-  // Pass timing seen on dm_ready
+  // Pass timing seen on dm_ready. A complete pass holds dm_ready low for
+  // exactly 15,441 cycles (Integration notes, Duration): 16 cycles of
+  // clearing, 2,569 for each engine, 8 of clearing at the end, and 3 more
+  // before dm_ready rises. The pass is synchronous to core_clk from the edge
+  // on which dm_ready falls, so the count has no tolerance.
   task automatic check_bist_length(realtime requested);
     realtime fall;
     realtime rise;
@@ -1194,8 +1198,8 @@ module ofec_decoder_tb;
     $display("BIST: dm_ready fell %0.1f cycles after Update-DR and stayed low %0.1f cycles", delay, length);
     if (delay > 8.0)
       fail("BIST: the pass started late after the run request");
-    if (length < 15360.0 || length > 15465.0)
-      fail("BIST: dm_ready was not low for 15,360 to 15,465 cycles");
+    if (length < 15440.5 || length > 15441.5)
+      fail($sformatf("BIST: dm_ready was low for %0.1f cycles of a complete pass, expected 15,441", length));
   endtask
 
   task automatic start_ready_log();
