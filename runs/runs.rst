@@ -15,7 +15,7 @@ top-rebuild.rst (``route-t2``, ``route-t3``, ``flat-t3``), engine-e10.rst
 ``eco-e12b``, ``eco-t6b``), engine-clock-banks.rst (``e13g``), engine-e14.rst (``e14``), engine-e15.rst (``e15``),
 engine-eco-e15.rst (``eco-e15a`` to ``eco-e15k``), top-t7.rst (``route-t7a``,
 ``route-t7``, ``flat-t7``, ``eco-t7``), top-t8.rst (``route-t8``, ``eco-t8``, ``flat-t8``), top-t9.rst (``eco-t9``, ``flat-t9``), top-t10.rst (``eco-t10``, ``flat-t10``, ``eco-t11``, ``eco-t12``), release-13.rst (``e16``, ``eco-e16a`` to ``eco-e16c``, ``route-t13``, ``eco-t13``, ``eco-t13v``, ``flat-t13``, ``eco-t13w``, ``flat-t13w``), top-t14.rst (``eco-t14``, ``eco-t14v``, ``flat-t14``),
-top-inserted.rst and mutants.rst.
+top-inserted.rst and mutants.rst (``bench-c1``).
 Figures at placement are the flow's own, at SS with OCV derates and ideal
 clocks. The overflow at placement is that of a trial global route.
 
@@ -103,6 +103,7 @@ flat-t13w  both          GDS           +9.1    0       +4.9 (FF)      n/a       
 eco-t14    ofec_decoder  ECO           -44.4   n/k     -0.42 (ECO)    0          n/k      479 hold buffers out, +164      (r)
 eco-t14v   ofec_decoder  GDS           +7.2    0       +0.9 (scan)    0          0        40 VT swaps; SIGNOFF PASS       (r)
 flat-t14   both          GDS           +8.9    0       +0.9 (FF)      n/a        n/a      skew 151.2 ps SS, 120.3 FF      (r)
+bench-c1   ofec_decoder  RTL           n/a     n/a     n/a            n/a        n/a      mutants 30/30, 17/20            (s)
 =========  ============  ============  ======  ======  =============  =========  =======  ==============================  =======
 
 (i) ``eco-e12a`` and ``eco-t6a`` ran the ECO scripts of commit ``6ec07f3``
@@ -206,3 +207,9 @@ derated checks (8 threads); its WNS and hold are its own closing reading.
 ``eco-t14v`` is the swap pass on ``eco-t14``'s sign-off parasitics (8
 threads), read by sign-off in full with ``--record``; ``flat-t14`` reads
 ``eco-t14v`` and ``eco-e16c``.
+
+(s) ``bench-c1`` is ``signoff run --only lock,design,bench,mutants,coverage``
+(8 threads) on the top's RTL and testbench of commit ``19ae7d1``, whose bench
+requires a complete BIST pass to hold ``dm_ready`` low for exactly 15,441
+cycles (mutants.rst): 12 runs pass, mutants 30 of 30 and 17 of 20 by the
+design's own bench, lines 99.0% and branches 98.6%.

@@ -62,9 +62,9 @@ with the fault bench's test that fails before it.
 | sign-off, engine / top | SIGNOFF PASS | SIGNOFF PASS (28 checks) / SIGNOFF PASS (29 checks) | `eco-e16c`, `eco-t14v` |
 | throughput of the sustained workload | 16,000 Mb/s | 16,000 Mb/s | bench `test=workload` |
 | testbench, 12 runs against the model | all pass | 12 of 12 pass, both levels | `make bench`, `make bench-engine` |
-| mutants caught, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 by the design's own bench | sign-off of `eco-t14v` |
+| mutants caught, top (all / control) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 by the design's own bench | `bench-c1` (as in the sign-off of `eco-t14v`) |
 | mutants caught, engine (all / control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make mutants` |
-| line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% by the top's own bench / 99.3%, 99.6% | sign-off of `eco-t14v`, `eco-e15k` |
+| line and branch coverage, top / engine | 90%, 90% | 99.0%, 98.6% by the top's own bench / 99.3%, 99.6% | `bench-c1` (as in the sign-off of `eco-t14v`), `eco-e15k` |
 | pipeline cells, estimate about 157,000 | (plan) | synthesis: 6 x 32,327 engine cells and 2,391 of the top's own, 196,353; after layout: 6 x 39,734 and 5,897, 244,301 | `e11`, `route-t6` |
 | engine outline | at most 29,750 um2 | 361.8 x 81.0 um, 29,306 um2 | `e15` |
 | block outline | at most 217,000 um2 | 384.048 x 557.28 um, 214,022 um2 | `eco-t14v` |
@@ -93,10 +93,17 @@ with the fault bench's test that fails before it.
 | top static IR drop, worst rail | 1.8% | 0.48% on VSS, 0.44% on VDD (sign-off; `eco-t13w`: 0.426%) | `eco-t14v` |
 | post-FEC BER after six engines at pre-FEC 2.0e-2 | decode at the threshold | 1.83e-2, not met | `python3 -m model.ber` |
 
-The bench, coverage and mutant figures were read by the sign-off runs of
-`eco-e16c` and `eco-t14v` on the RTL and testbench of commit `f4b5488`,
-which later commits leave unchanged; the BER figures come from the model of
-`a289128`. The cell counts are those of the engine that `route-t6` places
+The engine's bench, coverage and mutant figures were read by the sign-off
+run of `eco-e16c` on the RTL and testbench of commit `f4b5488`. The top's
+testbench of commit `19ae7d1` requires a complete BIST pass to hold
+`dm_ready` low for exactly 15,441 cycles, where it accepted 15,360 to 15,465
+(`runs/mutants.rst`, *BIST controller's end clear*). Run `bench-c1`
+(`signoff run --only lock,design,bench,mutants,coverage` on that commit, whose
+RTL is that of `f4b5488`) read the top's bench, coverage and mutant figures
+again, the same as the sign-off of `eco-t14v`. The sign-off of `eco-t14v`
+ran its gate-level simulations with the earlier bench, and the new bench has
+not yet been run on those netlists. The BER
+figures come from the model of `a289128`. The cell counts are those of the engine that `route-t6` places
 (`e11`) and of `route-t6`'s own synthesis and layout.
 
 Closed: specification, interface and review documents; bit-exact model with
